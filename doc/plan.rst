@@ -1,0 +1,197 @@
+Plan of VOLTRI-LAG
+==================
+
+VOLTRI-LAG carries 16 GbE access ports upstream to the controlling bridge of
+an 802.1BR port extender, over a LAG of four 2.5 Gb/s members. It is built
+as four copies of one hardened partition, ``voltri_group``, under the top
+``voltri_lag``, in IHP SG13G2 at 125 MHz. Each partition serves four ports:
+it tags and hashes their frames, keeps them in its cell buffer, and offers
+them to the top one at a time. The top decides the member of each frame from
+a 256-bucket member table, merges the partitions' frames onto the members in
+grant order, and carries the credit return and the AXI4-Lite registers. What
+is seen at the ports is specified in the interface document (Interface of
+VOLTRI-LAG); this plan says how it is built.
+
+Data flow
+---------
+
+A frame enters as one byte per cycle on its access port. The parser of that
+port inserts the E-tag after the source address, computes the CRC-16 flow
+hash and picks the traffic class. The packer makes 32-bit words, and the
+buffer writer serves the four packers by round robin, one word per cycle, into
+cells of 64 bytes. At the frame's last byte the queue manager either links
+the frame to its queue (port and class) or returns its cells.
+
+The scheduler of each partition picks one eligible queue by weighted round
+robin and sends a request with the head frame's bucket, cells and words to
+the top. The frame arbiter looks the bucket up in the member table and grants
+a member or refuses, within a bounded time. A granted frame goes to the
+partition's egress lane for that member. The lane reads it from the cell
+buffer and sends it to its slot in the member FIFO, one word per cycle while
+it has word credit. The member egress reads the four slots in the member's
+grant order and sends the frames to the uplink MAC.
+
+.. list-table:: Partition units
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``vg_rx_parser`` (x4)
+     - E-tag insertion, header fields, CRC-16 hash, class, frame checks
+   * - ``vg_rx_packer`` (x4)
+     - bytes to words, small FIFO that absorbs the inserted tag
+   * - ``vg_buffer_writer``
+     - one word per cycle into the cell buffer, cell allocation and links
+   * - ``vg_free_list``
+     - 128-bit free map, one allocation and two releases per cycle
+   * - ``vg_cell_buffer``
+     - four two-port 512x32 SRAMs, striped by word
+   * - ``vg_queue_manager``
+     - cell and frame links in flip-flops, heads and tails of the queues
+   * - ``vg_credits``
+     - one 12-bit credit counter per queue, in cells
+   * - ``vg_scheduler``
+     - credit-gated weighted round robin, one request outstanding
+   * - ``vg_buffer_reader``
+     - four egress lanes, row reads, eight-word lane buffers
+   * - ``vg_regs``
+     - partition registers and counters on the configuration bus
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - unit
+     - place
+     - function
+   * - ``vl_group_port`` (x4)
+     - at each partition's pin cluster
+     - one register on every partition signal, both ways
+   * - ``vl_frame_arbiter``
+     - center
+     - requests into the table, frames in flight per partition and member,
+       grant order of each member
+   * - ``vl_member_table``
+     - center
+     - read-modify-write pipeline on the 256x16 SRAM, failover, sweep
+   * - ``vl_member_fifo`` (x4)
+     - north end
+     - an 8-word slot per partition, word credit to each partition
+   * - ``vl_member_egress`` (x4)
+     - north end
+     - output register to the MAC, failure latch, discards, completions
+   * - ``vl_credit_decoder``
+     - north end
+     - checks credit words and broadcasts them to the partitions
+   * - ``vl_axil_slave``, ``vl_regs``
+     - south end
+     - AXI4-Lite slave, top registers, configuration bus master
+   * - ``vl_clock_reset``
+     - south end
+     - reset synchronizers, the ``axil_clk`` divider, ``aclk_phase``
+
+Cell buffer and egress lanes
+----------------------------
+
+Word w of cell c is kept in bank ``w mod 4`` at address ``4c + w/4``, so one
+address holds four consecutive words across the banks. A lane reads a whole
+row in one cycle into its eight-word buffer, and one lane reads per cycle.
+Frames start in bank 0, so a lane that read one word per cycle on a fixed
+bank schedule would wait up to three cycles at every frame boundary; with
+row reads a lane fetches four words in the time it sends one, and the
+boundary costs nothing at the uplink. Port A of each bank writes and port B
+reads, so the writer never waits for the reader.
+
+The 512x32 SRAM's clock-to-output is 6.63 ns at the slow corner, about
+6.96 ns with the 5% derate. With 0.24 ns of uncertainty and about 0.3 ns of
+setup, that leaves about 0.5 ns of wire and skew, so every DOUT bit is
+captured by a flip-flop at its own pin, on the SRAM's own leaf of the clock
+tree, and the word multiplexer follows the capture registers.
+
+Member FIFOs
+------------
+
+Each member FIFO keeps one slot of eight words for each partition. A
+partition's lane sends words only with credit for its own slot, so lanes of
+different partitions never meet on one wire and no credit is left over at
+the end of a frame. The member egress reads the slots in the member's grant
+order, which the arbiter records as it grants. While one frame drains, the
+next frame's slot is already filling, so a change of partition costs no
+cycle. The credit loop (slot, credit register, port stage, partition input
+register, lane output register, port stage, slot) is six cycles, so eight
+words keep one partition at one word per cycle.
+
+A frame's first word takes five edges from its SRAM read to the uplink
+port, against a limit of six: the read (edge 0), the capture register
+(edge 1), the lane's output register (edge 2), the ``vl_group_port``
+register (edge 3), the slot (edge 4) and the member output register
+(edge 5).
+
+Member table
+------------
+
+The table is a two-port 256x16 SRAM behind a four-stage pipeline:
+arbitration with the read address, the SRAM access with its data captured,
+modify, and the write. The SRAM's clock-to-output is 5.1 ns at the slow
+corner, so nothing but the capture register follows it. A read cannot see
+the writes of the three operations ahead of it, and a read in the same cycle
+as a write to the same address is undefined in this SRAM, so the modify stage
+forwards from the write stage and from two retired writes. No operation is
+held inside the pipeline. The failover rules and this pipeline were checked
+in two Murphi models before their RTL was written (run record "Model
+checking of the member table").
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the southwest corner of the die. An H-tree on Metal5 and
+TopMetal1 carries it along the south channel to the vertical arm of the
+spine, up the arm to the center, and from there north and south to the
+height of the partition taps, with short stubs to the four taps. The tap is
+a Metal5 pin in the middle of the partition's spine-facing edge, so every
+orientation of the partition sees the same branch. The top's registers hang
+from the branch ends and the center through delays sized so that they
+arrive within 0.1 ns of the partitions' mean register arrival. A shallow
+local tree would clock the top 0.6 to 0.9 ns early, which breaks the 0.8 ns
+skew limit and hold at the partition inputs.
+
+``axil_clk`` is ``clk`` through a ``voltri_clock_gate`` whose enable toggles
+every cycle. The divider flip-flop is reset by the AXI reset, and both reset
+synchronizers run on ``clk``. Both resets are asserted and released in step
+with ``clk``, and each domain parks its outgoing signals one cycle before
+its flip-flops are cleared. In ``shift`` mode, ``test_mode`` opens every
+clock gate and bypasses the reset synchronizers.
+
+Port budgets
+------------
+
+The top's budgets are the specification's: 45% of the period on the access
+streams, 50% on credit return, uplinks and the other ports, 55% of
+``axil_clk`` on AXI4-Lite, and 50% of the 40 ns shift clock in ``shift``.
+Every partition port is registered at the partition edge, and every top
+signal to a partition passes one register in ``vl_group_port``. Each side
+then owns one register-to-pin half of an 8 ns path, and we give the
+partition 55% (4.4 ns) for input and output delay, minimum 0. That leaves
+the partition 3.6 ns from its pin to its first register, and the top 3.6 ns
+from its register to the partition pin including the wire. The partition
+fixes its own input hold. Flat timing across both levels, with extracted
+parasitics in both modes at slow and fast, is the final check of these
+budgets.
+
+Power
+-----
+
+Partition: Metal1 rails, Metal5 straps across the whole partition (crossing
+the SRAMs' Metal4 supply pins) and TopMetal1 straps, which are its supply
+pins. Top: the same in the spine, with TopMetal2 straps across the die that
+join every TopMetal1 strap, fed at both ends on the west and east die edges.
+The 3% static drop is shared as 1.5% at the top and 1.5% in the partition,
+because the drops of the two levels add.
+
+Scan and test
+-------------
+
+Full scan with ``sg13g2_sdfrbpq`` flip-flops, inserted before the power grid.
+Each partition has four chains and the top four, 20 in all, each brought to
+its own pair of scan ports. Clock gates are ``sg13g2_slgcp_1`` behind
+``voltri_clock_gate``. The SRAMs' BIST inputs are tied off and their DLY pins
+tied to 1.
