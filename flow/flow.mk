@@ -1,0 +1,52 @@
+# Physical flow targets, included by the root Makefile
+VOLTRI_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+NUM_CORES ?= 8
+GROUP_WORK ?= $(VOLTRI_ROOT)/build/flow-group
+
+# ORFS runs in the work folder. TMPDIR stays short because Yosys's ABC can
+# hang on a long one when TERM is unset, as it is in CI.
+GROUP_ORFS = mkdir -p $(GROUP_WORK) && cd $(GROUP_WORK) && \
+	env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(VOLTRI_ROOT)/flow/voltri_group/config.mk \
+	WORK_HOME=$(GROUP_WORK) NUM_CORES=$(NUM_CORES)
+
+# A script in an openroad session with the flow's settings and paths
+GROUP_RUN = $(GROUP_ORFS) run RUN_SCRIPT=$(VOLTRI_ROOT)/$(strip $(1)) RUN_LOG_NAME_STEM=$(strip $(2))
+
+.PHONY: flow-home group-synth group-floorplan group-place group-check group-timing \
+	group-image ci-place
+
+flow-home:
+	@test -n "$(FLOW_HOME)" && test -f "$(FLOW_HOME)/Makefile" || \
+		{ echo "FLOW_HOME must point to the flow folder of OpenROAD-flow-scripts"; exit 1; }
+
+group-synth: flow-home
+	$(GROUP_ORFS) synth
+
+group-floorplan: flow-home
+	$(GROUP_ORFS) floorplan
+
+group-place: flow-home
+	$(GROUP_ORFS) place
+
+# Floorplan and scan targets on the placed partition
+group-check: group-place
+	$(call GROUP_RUN, scripts/check_floorplan.tcl, check_floorplan) CHECK_STAGE=3_place
+
+# Worst paths at the slow corner, with the sign-off SDC in each mode
+group-timing: group-place
+	$(call GROUP_RUN, flow/common/report_timing.tcl, timing_func) CHECK_STAGE=3_place CHECK_MODE=func
+	$(call GROUP_RUN, flow/common/report_timing.tcl, timing_shift) CHECK_STAGE=3_place CHECK_MODE=shift
+
+group-image: group-place
+	$(call GROUP_RUN, flow/common/save_image.tcl, image) CHECK_STAGE=3_place \
+		IMAGE=$(VOLTRI_ROOT)/runs/voltri_group_placed.png
+
+# CI: the flow through global placement, then the checks on its database
+# and logs, with the SDC of the flow and of each sign-off mode
+ci-place: flow-home
+	$(GROUP_ORFS) 3_3_place_gp
+	$(call GROUP_RUN, flow/common/check_place.tcl, check_place_flow) CHECK_STAGE=3_3_place_gp CHECK_MODE=flow
+	$(call GROUP_RUN, flow/common/check_place.tcl, check_place_func) CHECK_STAGE=3_3_place_gp CHECK_MODE=func
+	$(call GROUP_RUN, flow/common/check_place.tcl, check_place_shift) CHECK_STAGE=3_3_place_gp CHECK_MODE=shift

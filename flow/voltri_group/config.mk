@@ -1,0 +1,54 @@
+# ORFS settings of the voltri_group partition
+GROUP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+VOLTRI_ROOT := $(abspath $(GROUP_DIR)/../..)
+COMMON_DIR = $(VOLTRI_ROOT)/flow/common
+
+export DESIGN_NAME = voltri_group
+export PLATFORM = ihp-sg13g2
+
+# Sources
+GROUP_RTL ?= $(sort $(wildcard $(VOLTRI_ROOT)/rtl/group/*.sv))
+export VERILOG_FILES = $(VOLTRI_ROOT)/rtl/common/voltri_pkg.sv \
+                       $(filter-out %/voltri_pkg.sv,$(sort $(wildcard $(VOLTRI_ROOT)/rtl/common/*.sv))) \
+                       $(GROUP_RTL)
+export SDC_FILE = $(VOLTRI_ROOT)/constraints/voltri_group.sdc
+
+# Cell-buffer SRAM
+SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# Corners: synthesis maps against the slow library, the back end repairs at slow and fast
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8000
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan, see the derivation in the placement run record
+export DIE_AREA = 0 0 1440 2434.32
+export CORE_AREA = 4.8 7.56 1435.2 2426.76
+export MAKE_TRACKS = $(COMMON_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(GROUP_DIR)/pins.tcl
+export PRE_MACRO_PLACE_TCL = $(GROUP_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(GROUP_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(GROUP_DIR)/capture.tcl
+export MACRO_PLACE_HALO = 20 20
+export TAPCELL_TCL = $(COMMON_DIR)/cut_rows.tcl
+export PDN_TCL = $(GROUP_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GROUP_DIR)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(GROUP_DIR)/global_place.tcl
+export PLACE_DENSITY = 0.60
+export HOLD_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100

@@ -1,0 +1,77 @@
+# ORFS settings of the voltri_lag top
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_DIR = $(TOP_ROOT)/flow/voltri_lag
+COMMON_DIR = $(TOP_ROOT)/flow/common
+
+export DESIGN_NAME = voltri_lag
+export PLATFORM = ihp-sg13g2
+
+# Sources
+# The partition is not read: its abstract's Liberty declares voltri_group,
+# so Yosys keeps the four copies as black boxes.
+TOP_RTL ?= $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv))
+export VERILOG_FILES = $(TOP_ROOT)/rtl/common/voltri_pkg.sv \
+                       $(filter-out %/voltri_pkg.sv %/voltri_sram_512x32.sv,$(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv))) \
+                       $(TOP_RTL)
+export SDC_FILE = $(TOP_ROOT)/constraints/voltri_lag.sdc
+
+# Partition abstract and member-table SRAM
+GROUP_ABSTRACT ?= $(TOP_ROOT)/build/flow-top/group
+GROUP_LEF = $(GROUP_ABSTRACT)/voltri_group.lef
+SRAM = RM_IHPSG13_2P_256x16_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(GROUP_LEF)
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(GROUP_ABSTRACT)/voltri_group_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(GROUP_ABSTRACT)/voltri_group_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# Corners: synthesis maps against the slow library, the back end works at slow and fast
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+# Hierarchy is kept so that placement guides can find each unit by its
+# instance name. Only Q flip-flops are mapped, because the scan twin
+# sg13g2_sdfrbpq has no QN.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8000
+export REMOVE_ABC_BUFFERS = 1
+export DONT_USE_CELLS += sg13g2_dfrbp_1
+
+# Floorplan
+# The die is set from the abstract's size: the partitions stand 2x2 with an
+# outer channel on every side, the vertical arm of the spine between the
+# columns and a plain channel between the rows.
+export TOP_OUTER_CHANNEL = 30
+export TOP_ARM_WIDTH = 400
+export TOP_MIDDLE_CHANNEL = 40
+GROUP_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(GROUP_LEF) 2>/dev/null)
+ifneq ($(GROUP_SIZE),)
+  TOP_DIE_WIDTH := $(shell awk 'BEGIN {w = 2 * $(TOP_OUTER_CHANNEL) + 2 * $(word 1,$(GROUP_SIZE)) + $(TOP_ARM_WIDTH); \
+                                       printf "%.2f", 0.48 * int(w / 0.48 + 0.999)}')
+  TOP_DIE_HEIGHT := $(shell awk 'BEGIN {h = 2 * $(TOP_OUTER_CHANNEL) + 2 * $(word 2,$(GROUP_SIZE)) + $(TOP_MIDDLE_CHANNEL); \
+                                        printf "%.2f", 3.78 * int(h / 3.78 + 0.999)}')
+  export DIE_AREA = 0 0 $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT)
+  export CORE_AREA = 0 0 $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT)
+endif
+export MAKE_TRACKS = $(COMMON_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_DIR)/pins.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(COMMON_DIR)/cut_rows.tcl
+export PRE_PDN_TCL = $(TOP_DIR)/scan_replace.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_DIR)/feeds.tcl
+
+# Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/guides.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.60
+export HOLD_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100

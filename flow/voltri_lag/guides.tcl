@@ -1,0 +1,100 @@
+# Placement guides for the units of the spine that the placer scatters
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+set arm_west 0
+set arm_east [$die xMax]
+set table ""
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if {$master eq "voltri_group"} {
+    if {[$box xMax] < [$die xMax] / 2} {
+      set arm_west [expr {max($arm_west, [$box xMax])}]
+    } else {
+      set arm_east [expr {min($arm_east, [$box xMin])}]
+    }
+  } elseif {[string match RM_IHPSG13_2P_256x16* $master]} {
+    set table $inst
+  }
+}
+
+# Regions keep a halo's distance from the macros. The placer counts the
+# whole area of every fixed instance that a region touches.
+set halo [expr {[lindex $::env(MACRO_PLACE_HALO) 0] * $dbu}]
+set arm_west [expr {$arm_west + $halo}]
+set arm_east [expr {$arm_east - $halo}]
+
+# Members of a unit by instance name, with the escapes of the flattened
+# names taken out
+proc unit_cells {patterns} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  return $cells
+}
+
+proc cell_area {cells} {
+  set area 0.0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set area [expr {$area + double([$box getDX]) * [$box getDY]}]
+  }
+  return $area
+}
+
+# A region holds its cells at the guide density. Other cells may share it.
+# ORFS sources this file inside a procedure, so the density is global.
+set ::guide_density 0.55
+proc guide {name cells x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {int($x0)}] [expr {int($y0)}] [expr {int($x1)}] [expr {int($y1)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "guides: %s holds %d cells in (%.1f %.1f) (%.1f %.1f)" $name [llength $cells] \
+    [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [expr {$x1 / $dbu}] [expr {$y1 / $dbu}]]
+}
+
+# Band heights follow the units' areas.
+proc band_height {cells width} {
+  expr {[cell_area $cells] / ($::guide_density * $width)}
+}
+set arm_width [expr {$arm_east - $arm_west}]
+
+# North end: member egress stages and the credit decoder, under the uplink
+# and credit ports
+set north [unit_cells {gen_member*.u_egress/* u_credit/*}]
+set height [band_height $north $arm_width]
+guide north_end $north $arm_west [expr {[$die yMax] - $height}] $arm_east [$die yMax]
+
+# South end: AXI4-Lite slave, registers and resets, over the AXI4-Lite ports
+set south [unit_cells {u_axil/* u_regs/* u_clock_reset/*}]
+set height [band_height $south $arm_width]
+guide south_end $south $arm_west [$die yMin] $arm_east [expr {[$die yMin] + $height}]
+
+# Center: the table pipeline and the frame arbiter in the strip beside the
+# SRAM's pins, reaching above and below it as far as their area needs
+set center [unit_cells {u_table/* u_arbiter/*}]
+set table_box [$table getBBox]
+set strip_west [expr {[$table_box xMax] + $halo}]
+set strip_width [expr {$arm_east - $strip_west}]
+set reach [expr {max(0, ([band_height $center $strip_width] - [$table_box getDY]) / 2)}]
+guide center $center $strip_west [expr {[$table_box yMin] - $reach}] \
+  $arm_east [expr {[$table_box yMax] + $reach}]

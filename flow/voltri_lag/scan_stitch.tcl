@@ -1,0 +1,115 @@
+# The top's four scan chains, on scan_in[19:16] and scan_out[19:16]
+source [file join [file dirname [info script]] .. common scan.tcl]
+
+# Pins are placed in the floorplan, so ORFS skips this placement. The
+# stitching needs the flops' locations.
+if {![[lindex [scan_flops] 0] isPlaced]} {
+  global_placement -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+}
+
+set block [ord::get_db_block]
+
+# Spine arm
+# Flops west or east of the arm are the receive stages in the outer
+# channels. They join the chain of their height, so a chain crosses a
+# partition only once each way.
+set arm_west 0
+set arm_east [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "voltri_group"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] < [[$block getDieArea] xMax] / 2} {
+    set arm_west [expr {max($arm_west, [$box xMax])}]
+  } else {
+    set arm_east [expr {min($arm_east, [$box xMin])}]
+  }
+}
+
+proc center_y {inst} {
+  set box [$inst getBBox]
+  expr {([$box yMin] + [$box yMax]) / 2}
+}
+
+set arm_flops {}
+set west_flops {}
+set east_flops {}
+foreach inst [scan_flops] {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$x < $arm_west} {
+    lappend west_flops [list $inst [center_y $inst]]
+  } elseif {$x > $arm_east} {
+    lappend east_flops [list $inst [center_y $inst]]
+  } else {
+    lappend arm_flops [list $inst [center_y $inst]]
+  }
+}
+set arm_flops [lsort -real -index 1 $arm_flops]
+set total [llength $arm_flops]
+
+# Chains
+# Chain k takes the k-th quarter of the arm's flops by height, in lanes,
+# after the west-channel flops of the same height and before the east ones.
+# A synchronizer's first stage must feed only its second stage, so no chain
+# ends on one.
+set first_port 16
+set chains 4
+set keep_off_end {*/stage1*}
+set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set enable [port_net scan_en]
+set bottom -1
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set low [expr {$chain * $total / $chains}]
+  set high [expr {($chain + 1) * $total / $chains - 1}]
+  set band [lmap flop [lrange $arm_flops $low $high] {lindex $flop 0}]
+  set top [expr {$chain == $chains - 1 ? [[$block getDieArea] yMax] : [lindex $arm_flops $high 1]}]
+
+  set west {}
+  foreach flop [lsort -real -index 1 $west_flops] {
+    lassign $flop inst y
+    if {$y > $bottom && $y <= $top} {
+      lappend west $inst
+    }
+  }
+  set east {}
+  foreach flop [lsort -real -index 1 -decreasing $east_flops] {
+    lassign $flop inst y
+    if {$y > $bottom && $y <= $top} {
+      lappend east $inst
+    }
+  }
+  set bottom $top
+  set order [concat $west [lane_order $band] $east]
+
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![matches_any [[lindex $order $index] getName] $keep_off_end]} {
+      break
+    }
+  }
+  set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+
+  set port [expr {$first_port + $chain}]
+  set net [port_net "scan_in\[$port\]"]
+  set position 0
+  foreach inst $order {
+    [$inst findITerm SCE] connect $enable
+    [$inst findITerm SCD] connect $net
+    set net [output_net $inst Q]
+    puts $record "$port\t$position\t[$inst getName]"
+    incr position
+  }
+
+  set bterm [$block findBTerm "scan_out\[$port\]"]
+  set old [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $net
+  if {$old ne "NULL"} {
+    release_tie_net $old
+  }
+  puts "scan: chain $port has [llength $order] flops, ends on [[lindex $order end] getName]"
+}
+close $record
