@@ -13,7 +13,7 @@ all: signoff
 -include model/model.mk
 -include model/model_check.mk
 -include flow/flow.mk
--include scripts/checks.mk
+-include flow/top.mk
 
 # Tests run on every landing
 ci:

@@ -1,0 +1,51 @@
+# voltri_group, the access-group partition
+include = "signoff/voltri_group.limits.toml"
+design = "designs/voltri_group.json"
+
+[files]
+synth = "build/flow-group/results/ihp-sg13g2/voltri_group/base/1_2_yosys.v"
+odb = "build/flow-group/results/ihp-sg13g2/voltri_group/base/6_final.odb"
+gds = "build/flow-group/results/ihp-sg13g2/voltri_group/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/voltri_group.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/voltri_group.sdc"]
+
+# Partition budgets: every port is registered on both sides of the boundary,
+# so each level owns its half of the 8 ns path and 55% goes to the outside.
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 55.0]
+output_pct = [0.0, 55.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+# the member table of the top, which the bench builds around the partition
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"

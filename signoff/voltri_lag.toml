@@ -1,0 +1,40 @@
+# voltri_lag, the top over four voltri_group partitions
+include = "signoff/voltri_lag.limits.toml"
+design = "designs/voltri_lag.json"
+
+[files]
+synth = "build/flow-top/results/ihp-sg13g2/voltri_lag/base/1_2_yosys.v"
+odb = "build/flow-top/results/ihp-sg13g2/voltri_lag/base/6_final.odb"
+gds = "build/flow-top/results/ihp-sg13g2/voltri_lag/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/voltri_lag.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/voltri_lag.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "voltri_group"
+lef = "build/flow-group/views/voltri_group.lef"
+gds = "build/flow-group/results/ihp-sg13g2/voltri_group/base/6_final.gds"
+lib = { slow = "build/flow-group/views/voltri_group_slow.lib", typical = "build/flow-group/views/voltri_group_typ.lib", fast = "build/flow-group/views/voltri_group_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "rst_axil_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, asserted and released through voltri_reset_sync"
