@@ -56,3 +56,13 @@ ci-place: flow-home
 	$(call GROUP_RUN, flow/common/check_place.tcl, check_place_func) CHECK_STAGE=3_3_place_gp CHECK_MODE=func
 	$(call GROUP_RUN, flow/common/check_place.tcl, check_place_shift) CHECK_STAGE=3_3_place_gp CHECK_MODE=shift
 	$(call GROUP_RUN, scripts/check_floorplan.tcl, check_floorplan_gp) CHECK_STAGE=3_3_place_gp
+
+# Clock tree, routing and GDS
+group-cts: flow-home
+	$(GROUP_ORFS) cts
+
+group-grt: flow-home
+	$(GROUP_ORFS) grt
+
+group-final: flow-home
+	$(GROUP_ORFS) finish

@@ -61,6 +61,23 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too. Leaves of six sinks
+# leave room for the two clock pins of each SRAM on its capture flops' leaf.
+export PRE_CTS_TCL = $(GROUP_DIR)/clock_pre.tcl
+export POST_CTS_TCL = $(GROUP_DIR)/clock_post.tcl
+export CTS_CLUSTER_SIZE = 6
+export CTS_BUF_DISTANCE = 100
+# Port budgets count from the registers' mean clock arrival, so timing is
+# repaired only once the tree exists, in clock_post.tcl.
+export SKIP_CTS_REPAIR_TIMING = 1
+export GROUP_SDC = $(SDC_FILE)
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(GROUP_DIR)/route_layers.tcl
+# Filler only, with no decap cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
 # Reports
 # The metrics reports take two minutes a stage at this size. Timing is
 # reported by flow/common/report_timing.tcl instead.
