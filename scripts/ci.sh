@@ -28,13 +28,13 @@ lane_top() {
   step model-check make model-check
   step xcheck make xcheck
   step xcheck-faults make xcheck-faults
-  step top-function signoff run signoff/voltri_lag.toml -j 4 --only lock,design,bench,mutants \
+  step top-function signoff run signoff/voltri_lag.toml -j 4 --only lock,design,bench,mutants,coverage \
     --out build/signoff/ci-voltri_lag
 }
 
 # the partition's function
 lane_group() {
-  step group-function signoff run signoff/voltri_group.toml -j 4 --only lock,design,bench,mutants \
+  step group-function signoff run signoff/voltri_group.toml -j 4 --only lock,design,bench,mutants,coverage \
     --out build/signoff/ci-voltri_group
 }
 

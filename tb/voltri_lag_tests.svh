@@ -1178,6 +1178,12 @@
     flow = raw_flow(0, 1);
     port_list[1].push_back(make(0, 1, flow, MAX_FRAME + 1));
     port_list[1].push_back(make(0, 1, flow, 61));
+
+    // Oversize frames past 2048 and 4096 bytes. A length counted modulo a
+    // power of two would make the first a runt and keep the second.
+    port_list[1].push_back(make(0, 1, flow, 2048 + 40));
+    port_list[1].push_back(make(0, 1, flow, 4096 + 100));
+    port_list[1].push_back(make(0, 1, flow, 64));
     flow = raw_flow(0, 2);
     port_list[2].push_back(make(0, 2, flow, 1600, 1));
     port_list[2].push_back(make(0, 2, flow, 100, 1));
@@ -1293,6 +1299,19 @@
     traffic_on = 1;
   endtask
 
+  // Frames that have not begun are withdrawn at a core reset, because the
+  // first configuration writes after it race with them.
+  function void withdraw_queued();
+    for (int g = 0; g < NUM_GROUPS; g++)
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        foreach (port_queue[g][p][i]) begin
+          port_queue[g][p][i].state = FS_LOST;
+          release_cells(port_queue[g][p][i]);
+        end
+        port_queue[g][p].delete();
+      end
+  endfunction
+
   task reset_during_access(bit write, int addr);
     logic [1:0] bresp, rresp;
     logic [31:0] rdata;
@@ -1304,16 +1323,7 @@
         while (!axil_arvalid && !axil_awvalid) @(negedge clk);
         traffic_on = 0;
         core_reset_on();
-        // Frames that have not begun are withdrawn, because the first
-        // configuration writes after the reset race with them.
-        for (int g = 0; g < NUM_GROUPS; g++)
-          for (int p = 0; p < NUM_PORTS; p++) begin
-            foreach (port_queue[g][p][i]) begin
-              port_queue[g][p][i].state = FS_LOST;
-              release_cells(port_queue[g][p][i]);
-            end
-            port_queue[g][p].delete();
-          end
+        withdraw_queued();
       end
     join
     if (write && bresp !== SLVERR)
@@ -1440,7 +1450,67 @@
         check_moved_buckets(buckets2, 2, 0, 0, "member 2 returned after the reset");
       end
     end
+    test_mode_resets();
     check_counters("core_reset");
+  endtask
+
+  // With test_mode high the reset ports reach the flip-flops directly, so
+  // both resets park their outputs before the next clock edge. Test mode
+  // ends while the resets are held, and they are released as usual.
+  task test_mode_resets();
+    bit phase_high;
+
+    note("both resets asserted in test mode");
+    start_core_traffic(12'h760);
+    for (int m = 0; m < NUM_MEMBERS; m++) up_mode[m] = READY_ALWAYS;
+    run_cycles(300);
+
+    // aclk_phase low at this falling edge is high at the next, where the
+    // resets assert, so a divider that was not reset at once shows
+    while (aclk_phase !== 1'b0 || up_buffer[0].size() == 0 || !port_mid_frame()) @(negedge clk);
+    traffic_on = 0;
+    fork
+      core_reset_on();
+      axi_reset_on();
+    join
+    test_mode = 1'b1;
+    withdraw_queued();
+    phase_high = (aclk_phase === 1'b1);
+
+    // between the pins' change and the next rising edge
+    #(period_ns * 3.0 / 8.0);
+    for (int g = 0; g < NUM_GROUPS; g++)
+      if (rx_ready[g] !== 4'b0)
+        fail($sformatf("test mode: group %0d rx_ready %b in the cycle the core reset asserts", g, rx_ready[g]));
+    if (cr_ready !== 1'b0) fail("test mode: cr_ready high in the cycle the core reset asserts");
+    for (int m = 0; m < NUM_MEMBERS; m++)
+      if (up_valid[m] !== 1'b0)
+        fail($sformatf("test mode: member %0d valid in the cycle the core reset asserts", m));
+    if (aclk_phase !== 1'b0)
+      fail($sformatf("test mode: aclk_phase %b in the cycle the AXI reset asserts (high before: %0d)",
+                     aclk_phase, phase_high));
+    if (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0)
+      fail($sformatf("test mode: AXI ready %b%b%b in the cycle the AXI reset asserts",
+                     axil_awready, axil_wready, axil_arready));
+
+    run_cycles(12);
+    test_mode = 1'b0;
+    run_cycles(4);
+    axi_reset_off();
+    core_reset_off();
+    cnt_refusals = -1;
+    wait_sweep_done();
+    for (int m = 0; m < NUM_MEMBERS; m++)
+      if (up_close_due[m])
+        fail($sformatf("member %0d sent no closing word after the reset in test mode", m));
+    check_config("after the reset in test mode", 4'b0001);
+
+    // traffic as before
+    configure_ports(12'h780);
+    member_flows();
+    cover_flows(4'hF);
+    wait_idle();
+    check_table_sample("after the reset in test mode", 3);
   endtask
 
   // ---------------------------------------------------------------------------
