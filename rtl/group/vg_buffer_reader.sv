@@ -468,10 +468,28 @@ module vg_buffer_reader
     end
   end
 
+  // Assertions
+  // The checks wait for the reset to clear reset_pending, which is set at
+  // the start of simulation, because gate-level runs begin from random state.
+  logic reset_pending;
+  logic checking;
+
+  initial reset_pending = 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_pending <= 1'b0;
+    end else begin
+      reset_pending <= reset_pending;
+    end
+  end
+
+  assign checking = rst_n && !reset_pending;
+
   // A grant never finds its lane's waiting entries full.
   always_ff @(posedge clk) begin
     for (int m = 0; m < LANES; m++) begin
-      if (grant_here[m] && !from_grant[m] && !from_waiting[m]) begin
+      if (checking && grant_here[m] && !from_grant[m] && !from_waiting[m]) begin
         assert (waiting_count[m] != 2'(IN_FLIGHT - 1));
       end
     end

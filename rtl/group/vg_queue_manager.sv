@@ -217,6 +217,10 @@ module vg_queue_manager
 
   assign fetch_info = frame_info[fetch_cell];
 
+  // Round the cell count up only after the descriptor read has been
+  // registered, because the 128-way read leaves no time for the increment.
+  assign load_cells = cells_of(load_info.words);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reload_valid <= 1'b0;
@@ -229,7 +233,6 @@ module vg_queue_manager
       load_queue <= '0;
       load_cell <= '0;
       load_info <= '0;
-      load_cells <= '0;
     end else begin
       reload_valid <= deq_valid && !single[deq_queue];
       reload_queue <= deq_queue;
@@ -241,7 +244,6 @@ module vg_queue_manager
       load_queue <= fetch_queue;
       load_cell <= fetch_cell;
       load_info <= fetch_info;
-      load_cells <= cells_of(fetch_info.words);
     end
   end
 

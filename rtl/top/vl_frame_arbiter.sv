@@ -174,11 +174,29 @@ module vl_frame_arbiter
     end
   end
 
+  // Assertions
+  // The checks wait for the reset to clear reset_pending, which is set at
+  // the start of simulation, because gate-level runs begin from random state.
+  logic reset_pending;
+  logic checking;
+
+  initial reset_pending = 1'b1;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reset_pending <= 1'b0;
+    end else begin
+      reset_pending <= reset_pending;
+    end
+  end
+
+  assign checking = core_rst_n && !reset_pending;
+
   // A partition never has more than three frames on one member.
   always_ff @(posedge clk) begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
       for (int m = 0; m < NUM_MEMBERS; m++) begin
-        if (grant_to[m] && result_partition == 2'(g)) begin
+        if (checking && grant_to[m] && result_partition == 2'(g)) begin
           assert (inflight[8*g+2*m+:2] != MAX_IN_FLIGHT);
         end
       end

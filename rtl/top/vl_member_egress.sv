@@ -246,9 +246,27 @@ module vl_member_egress
     end
   end
 
+  // Assertions
+  // The checks wait for the reset to clear reset_pending, which is set at
+  // the start of simulation, because gate-level runs begin from random state.
+  logic reset_pending;
+  logic checking;
+
+  initial reset_pending = 1'b1;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reset_pending <= 1'b0;
+    end else begin
+      reset_pending <= reset_pending;
+    end
+  end
+
+  assign checking = core_rst_n && !reset_pending;
+
   // Each partition has at most three frames in flight on a member.
   always_ff @(posedge clk) begin
-    if (grant_valid) begin
+    if (checking && grant_valid) begin
       assert (order_count != (ORDER_BITS + 1)'(ORDER_DEPTH));
     end
   end

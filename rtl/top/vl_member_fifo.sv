@@ -103,10 +103,28 @@ module vl_member_fifo
     end
   end
 
+  // Assertions
+  // The checks wait for the reset to clear reset_pending, which is set at
+  // the start of simulation, because gate-level runs begin from random state.
+  logic reset_pending;
+  logic checking;
+
+  initial reset_pending = 1'b1;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reset_pending <= 1'b0;
+    end else begin
+      reset_pending <= reset_pending;
+    end
+  end
+
+  assign checking = core_rst_n && !reset_pending;
+
   // A partition writes only with a credit in hand.
   always_ff @(posedge clk) begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      if (lane_valid[g]) begin
+      if (checking && lane_valid[g]) begin
         assert (write_ptr[g] != (read_ptr[g] ^ {1'b1, {SLOT_BITS{1'b0}}}));
       end
     end

@@ -396,9 +396,27 @@ module vl_member_table
     sw_rdata <= entry;
   end
 
+  // Assertions
+  // The checks wait for the reset to clear reset_pending, which is set at
+  // the start of simulation, because gate-level runs begin from random state.
+  logic reset_pending;
+  logic checking;
+
+  initial reset_pending = 1'b1;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reset_pending <= 1'b0;
+    end else begin
+      reset_pending <= reset_pending;
+    end
+  end
+
+  assign checking = core_rst_n && !reset_pending;
+
   // A completion always finds a frame in flight.
   always_ff @(posedge clk) begin
-    if (s3_valid && s3_op == OP_DONE) begin
+    if (checking && s3_valid && s3_op == OP_DONE) begin
       assert (count != 11'd0);
     end
   end
