@@ -15,10 +15,20 @@ all: signoff
 -include tests/xcheck/xcheck.mk
 -include flow/flow.mk
 -include flow/top.mk
+-include tests/scan/scan.mk
+-include scripts/checks.mk
+-include scripts/flat.mk
 
 # Tests run on every landing
 ci:
 	bash scripts/ci.sh
+
+# Every level from its sources to GDS, then the sign-off command, flat
+# timing, the scan shift simulation and the project's own checks. It takes
+# hours and runs outside CI. Every step runs even when an earlier one fails,
+# and the summary lists them all (build/signoff-all/summary.txt).
+signoff:
+	bash scripts/signoff.sh
 
 # Cells of each level at its first synthesis (runs/sizing.rst)
 count:

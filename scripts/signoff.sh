@@ -1,0 +1,50 @@
+#!/bin/bash
+# Sign-off of both levels from the sources, with the project's own checks
+set -u
+cd "$(dirname "$0")/.."
+out=build/signoff-all
+mkdir -p "$out"
+summary=$out/summary.txt
+: > "$summary"
+failed=0
+
+# One step: its log, its time and its result
+step() {
+    local name=$1
+    shift
+    local start=$(date +%s)
+    echo "=== $name: $*"
+    if "$@" > "$out/$name.log" 2>&1; then
+        result=pass
+    else
+        result=FAIL
+        failed=1
+    fi
+    local minutes=$(( ($(date +%s) - start + 30) / 60 ))
+    printf '%-22s %-5s %4d min  %s\n' "$name" "$result" "$minutes" "$*" | tee -a "$summary"
+}
+
+# The sign-off command's verdict, from the last line of its log
+verdict() {
+    tail -n 1 "$out/$1.log" | tee -a "$summary"
+}
+
+# Partition
+step group-final make group-final
+step group-signoff signoff run signoff/voltri_group.toml
+verdict group-signoff
+
+# Top, with the partition's views from its final database
+step group-abstract make group-abstract GROUP_ABSTRACT_STAGE=6_final
+step top-final make top-final
+step top-signoff signoff run signoff/voltri_lag.toml
+verdict top-signoff
+
+# Own checks
+step flat-timing make flat-timing
+step scan-sim make scan-sim
+step checks make checks
+step xcheck make xcheck
+
+echo "make signoff: $([ $failed = 0 ] && echo all steps passed || echo some steps failed)" | tee -a "$summary"
+exit $failed
