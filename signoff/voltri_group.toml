@@ -40,6 +40,16 @@ load_ff = 15
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The configuration bus carries the top's 32-bit write data. Every writable
+# field of a partition register lies in bits 23 to 0 (PCP_MAP is the widest),
+# and a write to a counter clears it whatever its data (interface
+# specification, partition registers).
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+         "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no partition register field is wider than bits 23 to 0"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
