@@ -1,0 +1,51 @@
+# Physical targets that the sign-off run does not measure, included by the
+# root Makefile
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Inputs
+CHECKS_GROUP_DB ?= $(CHECKS_ROOT)/build/flow-group/results/ihp-sg13g2/voltri_group/base/6_final.odb
+CHECKS_TOP_DB ?= $(CHECKS_ROOT)/build/flow-top/results/ihp-sg13g2/voltri_lag/base/6_final.odb
+CHECKS_GROUP_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/voltri_group
+CHECKS_TOP_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/voltri_lag
+CHECKS_TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# Limits of the specification
+CHECKS_UTILIZATION_PCT ?= 52
+CHECKS_CHANNEL_UM ?= 40
+CHECKS_HOLD_PCT ?= 10
+CHECKS_DENSITY_RATIO ?= 1.0
+
+CHECKS_OPENROAD = openroad -exit -no_init -no_splash -threads 1
+CHECKS_PYTHON ?= python3
+
+.PHONY: checks check-utilization check-channels check-hold-buffers check-current-density
+
+check-utilization:
+	CHECK_DB=$(CHECKS_GROUP_DB) CHECK_LIMIT=$(CHECKS_UTILIZATION_PCT) \
+		$(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/check_utilization.tcl
+
+check-channels:
+	CHECK_DB=$(CHECKS_TOP_DB) CHECK_LIMIT=$(CHECKS_CHANNEL_UM) \
+		$(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/check_channels.tcl
+
+# Both levels run even when the first fails.
+check-hold-buffers:
+	status=0; \
+	for db in $(CHECKS_GROUP_DB) $(CHECKS_TOP_DB); do \
+		CHECK_DB=$$db CHECK_LIMIT=$(CHECKS_HOLD_PCT) \
+			$(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/check_hold_buffers.tcl || status=1; \
+	done; \
+	exit $$status
+
+check-current-density:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_current_density.py \
+		--lef $(CHECKS_TECH_LEF) --limit $(CHECKS_DENSITY_RATIO) \
+		$(CHECKS_GROUP_SIGNOFF) $(CHECKS_TOP_SIGNOFF)
+
+# All four, each run to its verdict
+checks:
+	status=0; \
+	for target in check-utilization check-channels check-hold-buffers check-current-density; do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
+	done; \
+	exit $$status
