@@ -59,6 +59,12 @@ export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# The routed trial missed setup by 0.61 ns where global routing had left
+# +0.001 ns, and the antenna diodes added after repair pushed five enable
+# nets past the slew limit. Repair aims 0.3 ns and 20% beyond the limits.
+export SETUP_SLACK_MARGIN = 0.3
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # Clock tree
