@@ -6,7 +6,7 @@ BUILD := build
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all ci signoff model count clean-build
+.PHONY: all ci signoff handoff model count clean-build
 
 all: signoff
 
@@ -29,6 +29,26 @@ ci:
 # and the summary lists them all (build/signoff-all/summary.txt).
 signoff:
 	bash scripts/signoff.sh
+
+# Hand-off views of both levels, from the final databases, the partition's
+# views and the parasitics that the sign-off runs extracted
+HANDOFF = $(BUILD)/handoff
+GROUP_FINAL = $(BUILD)/flow-group/results/ihp-sg13g2/voltri_group/base
+TOP_FINAL = $(BUILD)/flow-top/results/ihp-sg13g2/voltri_lag/base
+
+handoff:
+	mkdir -p $(HANDOFF)/voltri_group $(HANDOFF)/voltri_lag
+	for level in voltri_group:$(GROUP_FINAL) voltri_lag:$(TOP_FINAL); do \
+		name=$${level%%:*}; results=$${level#*:}; \
+		for view in gds v sdc; do \
+			cp $$results/6_final.$$view $(HANDOFF)/$$name/$$name.$$view || exit 1; \
+		done; \
+		for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+			cp $(BUILD)/signoff/$$name/parasitics/$$corner.spef $(HANDOFF)/$$name/$$name.$$corner.spef || exit 1; \
+		done; \
+	done
+	cp $(BUILD)/flow-top/group/voltri_group.lef $(BUILD)/flow-top/group/voltri_group_*.lib $(HANDOFF)/voltri_group/
+	cp constraints/voltri_group.sdc constraints/voltri_lag.sdc $(HANDOFF)/
 
 # Cells of each level at its first synthesis (runs/sizing.rst)
 count:

@@ -46,5 +46,8 @@ step scan-sim make scan-sim
 step checks make checks
 step xcheck make xcheck
 
+# Hand-off views
+step handoff make handoff
+
 echo "make signoff: $([ $failed = 0 ] && echo all steps passed || echo some steps failed)" | tee -a "$summary"
 exit $failed

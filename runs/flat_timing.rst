@@ -1,0 +1,220 @@
+Flat timing of voltri_lag
+=========================
+
+The sign-off command times each level alone, and the top sees the four
+partitions only through their abstract. Paths that cross a partition's
+boundary, and the clock arrivals of both levels against each other, are
+therefore checked by a flat run of our own. ``make flat-timing`` links the
+top's final netlist with the partition's, reads each level's extracted SPEF
+(the partition's once for every instance, ``read_spef -path u_groupN``) and
+times the whole design in OpenSTA 3.1.0 with ``constraints/voltri_lag.sdc``.
+The scripts are ``scripts/flat_timing.tcl`` and ``scripts/check_clock.tcl``,
+and the targets are in ``scripts/flat.mk``.
+
+Sessions and inputs
+-------------------
+
+Each mode and corner is a session of its own, since with several corners
+loaded the latency of the generated clock ``axil_clk`` mixes them. The four
+sessions run side by side on one thread each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAMs
+     - parasitics
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``*_slow_1p08V_125C``
+     - ``slow_1p08V_125C.spef``, maximum RC
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``*_fast_1p32V_m55C``
+     - ``fast_1p32V_m40C.spef``, minimum RC
+
+Netlist and SPEF come from the same ``signoff run`` folder of each level,
+``OUT/layout/final.v`` and ``OUT/parasitics/CORNER.spef``. The make variables
+``FLAT_GROUP_SIGNOFF`` and ``FLAT_TOP_SIGNOFF`` name the two folders
+(``build/signoff/voltri_group`` and ``build/signoff/voltri_lag`` by default).
+The flow's ``6_final.v`` does not serve, because ORFS leaves the antenna
+diodes out of it and the extraction names them. On the partition it gave 908
+``read_spef`` warnings and 17 partly annotated drivers, against none with the
+sign-off netlist.
+
+The mode is set as the SDC reads it, through ``SIGNOFF_MODE`` (``func`` or
+``shift``). The SDC counts its port budgets from the registers' mean clock
+arrival, so the session sets ``clock_tree_built`` before reading it and
+propagates every clock. The SPEF is read before the SDC, so that the port
+loads are in place when the first delay calculation reduces the networks.
+
+A session fails, and writes no summary, when a netlist or a SPEF is
+missing, when an instance has no Liberty cell, when a partition instance is
+not the linked ``voltri_group``, or when ``read_spef`` warns, which it does
+for any SPEF name that the netlist lacks. It fails after its reports when
+``report_parasitic_annotation`` lists a loaded driver without parasitics or
+with partly annotated loads, or when any endpoint has negative setup or
+hold slack. Drivers without loads, such as the outputs of the tree's dummy
+load cells and the unused data outputs of each SRAM's write port, are left
+out of the annotation count.
+
+Reports
+-------
+
+Each session writes its reports to ``FLAT_REPORTS/MODE_CORNER/``
+(``build/flat/reports`` by default) and a short summary to
+``runs/flat/MODE_CORNER.txt``. The summary names its inputs by path and the
+start of their MD5 sum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``setup.rpt``, ``hold.rpt``
+     - WNS, TNS, every violating endpoint with the units of its start and
+       end (``top``, ``port``, ``u_group0`` to ``u_group3``), the worst
+       paths through a partition pin, and the worst paths in full
+   * - ``checks.rpt``
+     - slew, capacitance, fanout, pulse width, recovery and removal
+       violators, and ``check_setup``; listed, not judged
+   * - ``annotation.rpt``, ``spef.log``
+     - the annotation report and the SPEF reader's messages
+   * - ``clock.rpt``
+     - the clock measurements below (``func``, slow corner only)
+
+A path crosses the boundary when it passes a pin of a partition instance,
+so both directions count, top to partition and partition to top.
+
+Clock measurements
+------------------
+
+The clock checks run in the ``func`` session at the slow corner. A sink's
+arrival is the midpoint of its early and late clock arrival at the rising
+edge, so that the 5% derates cancel. Insertion takes the late arrival.
+Sinks are all flip-flops of both levels (``clk`` and ``axil_clk``) and the
+``A_CLK`` and ``B_CLK`` pins of the 17 SRAMs. Clock gates are no sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - limit
+   * - tap spread
+     - latest minus earliest arrival at the four partitions' ``clk`` pins,
+       each taken at the cells that the pin drives inside the partition
+     - 120 ps
+   * - insertion
+     - latest late arrival at any sink
+     - 5.1 ns
+   * - flat skew, spread
+     - latest minus earliest flip-flop arrival over both levels
+     - 0.8 ns
+   * - flat skew, paths
+     - capture minus launch arrival on the worst setup path and the worst
+       hold path of every register endpoint, SRAMs included
+     - 0.8 ns
+   * - top offset
+     - mean arrival of the top's flip-flops minus that of the partitions'
+     - 0.1 ns
+
+Both skew figures must pass. We compute them from the arrivals because
+``report_clock_skew`` pairs the late launch with the early capture latency
+and adds the uncertainty, so it reads well above the spread. It is appended
+to ``clock.rpt`` for comparison.
+
+``make flat-clock-fault`` shows that each check can fail. It runs the clock
+checks twice on the same inputs (``FLAT_CLOCK_ONLY=1``, so without the
+setup and hold reports): once with every limit far below any real tree
+(1 ps of tap spread, 0.5 ns of insertion, 10 ps of skew, 0.5 ps of offset),
+where all five must fail, and once with the top's buffer that drives
+``u_group0/clk`` replaced by a ``sg13g2_dlygate4sd3_1`` before the SPEF is
+read, where the tap spread must fail. The target passes only if they do.
+
+Development run
+---------------
+
+No routed top exists yet, so the targets were proven on a stand-in: the
+top's ``4_cts.odb`` (clock tree built, not routed) with parasitics estimated
+from placement, over the routed partition with the extraction of
+``signoff run signoff/voltri_group.toml --only parasitics``. The 29 clock
+delay cells of the stand-in were renamed first (see below). Every figure
+here is an estimate, and none of it is a sign-off result. The whole run
+took 9 min 34 s on four threads, and each session 9 to 11 minutes, most of
+it in reading the SDC (whose mean-arrival references need a full timing
+update) and in listing every violating endpoint.
+
+.. list-table:: Stand-in, 5% OCV, the specification's uncertainty
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ns)
+     - setup violators
+     - hold WNS (ns)
+     - hold violators
+   * - func, slow
+     - -0.741
+     - 72 (49 in the top)
+     - +0.053
+     - 0
+   * - func, fast
+     - +1.229
+     - 0
+     - -0.358
+     - 469 (418 in the top)
+   * - shift, slow
+     - +13.231
+     - 0
+     - -0.202
+     - 69, all in the top
+   * - shift, fast
+     - +15.504
+     - 0
+     - -0.534
+     - 534
+
+.. list-table:: Clock measurements of the stand-in, func, slow
+   :header-rows: 1
+
+   * - check
+     - measured
+     - limit
+   * - tap spread
+     - 9 ps (2.684 to 2.693 ns)
+     - 120 ps
+   * - insertion
+     - 5.898 ns, at a flip-flop of ``gen_group[2].u_port``
+     - 5.1 ns
+   * - flat skew, spread
+     - 1.080 ns over 48,196 flip-flops (2.936 ns with the SRAMs)
+     - 0.8 ns
+   * - flat skew, paths
+     - 2.422 ns, table SRAM ``B_CLK`` to ``u_table/s3_rdata[15]``
+     - 0.8 ns
+   * - top offset
+     - +0.252 ns (top 4.980 ns, partitions 4.727 ns)
+     - 0.1 ns
+
+The partitions' flip-flops arrive between 4.49 and 4.87 ns, the top's
+between 4.77 and 5.57 ns, and the table SRAM's clock pins at 2.63 ns, 2.3 ns
+before its capture flip-flops. ``make flat-clock-fault`` on the same inputs
+failed all five checks at the tight limits. With the delay cell in place of
+``htree_north``, which feeds both northern partitions, the taps read 5.122,
+2.691, 5.128 and 2.682 ns and the tap spread failed at 2.445 ns.
+
+The stand-in's clock balancing cells (``flow/voltri_lag/balance.tcl``) carry
+the same name as their output nets. An internal SPEF node of such a net,
+``clk_port0_delay0:1``, then reads as pin ``1`` of the instance, and
+``read_spef`` warned 232 times, which fails the session. If the extraction
+of the routed top names its nodes the same way, the flat run fails until
+the nets are named apart.
+
+Not yet run
+-----------
+
+The flat run on the routed top with its own extraction, and so every
+sign-off figure of this record, is still open. Pulse width, slew,
+capacitance and fanout are listed in ``checks.rpt`` and judged only by the
+sign-off run of each level.
