@@ -30,10 +30,11 @@ partitions) is a FAIL too.
      - under 10% of the cell area
      - both ``6_final.odb``
    * - ``check-current-density``
-     - ``check_current_density.py``
+     - ``check_current_density.py`` (``openroad -python``)
      - ratio to the LEF's DC limit at most 1.0
      - ``build/signoff/voltri_group`` and ``voltri_lag``
-       (``CHECKS_GROUP_SIGNOFF``, ``CHECKS_TOP_SIGNOFF``)
+       (``CHECKS_GROUP_SIGNOFF``, ``CHECKS_TOP_SIGNOFF``), each with its
+       ``6_final.odb``
 
 The limits are make variables as well (``CHECKS_UTILIZATION_PCT``,
 ``CHECKS_CHANNEL_UM``, ``CHECKS_HOLD_PCT``, ``CHECKS_DENSITY_RATIO``), and the
@@ -59,12 +60,44 @@ match must be a cell with one input and one output. The cell area excludes
 macros, the partitions (in the top), fillers, decaps and taps.
 
 Current density is read from the IR analysis of the sign-off run, which
-writes ``ir/NET.current.csv`` in amperes. A wire's current is divided by its
-width and compared with its layer's ``DCCURRENTDENSITY`` in mA/um. A via's
-current is divided by its number of cuts and compared with the cut layer's
-value, taken as mA per cut. The technology LEF has no CURRENT unit, so the
-values are in LEF's default of milliamperes. Rows that are cell pins are
-skipped, and a row on a layer without a limit fails.
+writes ``ir/NET.current.csv`` with one row per resistor of its grid model
+(both nodes with layer and place in um, then the current in A). The CSV
+carries no width, so the script reads the routed database that the sign-off
+run read and looks each row up in it:
+
+* A row with two nodes on one layer is a wire. Its width is that of the
+  widest shape of the net on that layer that holds both nodes, taken across
+  the segment's longer side (the solver's own rule). The shapes are the
+  special wires, the metal of their vias, the block pins (the sign-off run
+  turns them into wires) and the cell and macro pins, because the solver
+  merges all of these into one grid. Where a node sits in a cell pin and the
+  other on the rail, no single shape holds both, and the narrower of the two
+  touching shapes is taken.
+* A row between adjacent layers is a via. It is matched to the placed via of
+  that layer pair under either node. The solver merges nodes closer than its
+  node pitch, so a few via nodes end up beside their via, and those rows take
+  the nearest via within 2 um (``--via-radius``). The solver can also split
+  one large via into several rows, so the rows of one placed via are summed
+  and divided by its number of cuts.
+
+A row that matches no shape fails the check, as does a missing database or
+CSV, an unread header or row, and a layer without a limit. Wire rows are
+reported separately for grid shapes and for cell pins, since the pins are the
+cells' own metal, and both are judged.
+
+The technology LEF has no CURRENT unit, so its values are in LEF's default of
+milliamperes. Routing layers give mA per um of width. For cut layers the
+LEF/DEF Language Reference (version 5.8, section "Layer (Cut)") defines
+``DCCURRENTDENSITY AVERAGE`` as mA per square micron of cut area, unless a
+``CUTAREA`` table is given, and the kit gives none. Still, its values only
+make sense per cut. Read per area, a Via1 cut (0.19 x 0.19 um) would carry
+0.014 mA, under a tenth of what a minimum Metal1 wire (0.16 um at 1 mA/um)
+may carry into it, and the three via classes would
+differ by 25 times in allowed current density (0.4, 1.4 and 10 mA/um2). Read
+per cut, they come to 11, 8 and 12 mA/um2, which is the consistent picture one
+expects of the vias of one process. We therefore judge cuts per cut. The
+stricter reading is kept as ``--cut-basis area`` and its figures are given
+below, so the verdict does not depend on the choice as long as both pass.
 
 Results
 -------
@@ -107,9 +140,14 @@ folder before they were read.
      - none yet, since hold is repaired after the tree
      - PASS, not final
    * - current density
-     - none
-     - no IR output exists
-     - not run
+     - partition, ``6_final.odb`` with ``build/signoff/voltri_group/ir``
+     - worst 0.220 (Metal1 in a cell pin), grid wires 0.143 (Metal1 rail),
+       vias 0.028 (Via1 to Via4) per cut, 0.778 read per cut area
+     - PASS
+   * - current density
+     - top
+     - no sign-off output yet
+     - FAIL (missing input)
 
 The partition's utilization rises from 48.1% when placed to 52.8% after the
 clock tree and timing repair, and stays at 52.9% to the final database.
@@ -118,18 +156,73 @@ final figure is therefore 0.94 points over the specification's 52%, and the
 outline or the repair needs another look. The 523 hold buffers equal the
 counts that the flow logs (377 after the tree, 146 after global routing).
 
-The current-density check has not judged a real grid yet. A sign-off run of
-``--only ir`` on the placed partition stopped because extraction found no
-routed net. On the routed partition it stopped earlier, because the workload
-failed on the final netlist (``CHECK FAILED cycle 753: member 1 sent an
-unknown frame of 68 bytes``, zeros for payload). That run took the bench
-and RTL of commit 5d366e2, which changed the queue manager, against a netlist
-of the older RTL, so the failure may come from the mismatch and not from the
-layout. The script's reading of
-the CSV therefore follows the sign-off tool's description. It expects a
-header with ``layer``, ``current_a``, and ``width_um`` for wires or
-``cuts`` for vias, and it fails on any other header until it is checked
-against a real output.
+The current-density figures come from the partition's sign-off run in
+``build/signoff/voltri_group``, whose ``layout/final.odb`` is byte-identical to
+the flow's ``6_final.odb``. It was checked with
+
+.. code-block:: sh
+
+   make check-current-density
+
+which took 65 to 75 s for the partition (both nets, one thread, about 1 GB) and
+then failed on the top for lack of ``build/signoff/voltri_lag``. Every one of
+the 457,240 VDD and 433,084 VSS rows was matched to a shape. Nine via rows
+were matched to a via beside their nodes, at most 0.87 um away (four Via4 rows
+of VDD, two Via4 and three TopVia1 rows of VSS).
+
+.. list-table:: Worst ratio to the LEF limit by layer, partition
+   :header-rows: 1
+
+   * - layer
+     - limit
+     - VDD
+     - VSS
+     - worst place (VDD)
+   * - Metal1, rails
+     - 1 mA/um
+     - 0.143
+     - 0.126
+     - 0.063 mA in the 0.44 um rail at (947.5, 911.0)
+   * - Metal1, cell pins
+     - 1 mA/um
+     - 0.220
+     - 0.166
+     - 0.057 mA in a 0.26 um pin at (1328.1, 1417.6)
+   * - Via1 to Via4
+     - 0.4 mA/cut
+     - 0.028
+     - 0.028
+     - 0.055 mA through the 5-cut stack at (1402.5, 1024.4)
+   * - Metal4, pins
+     - 2 mA/um
+     - 0.0005
+     - 0.0004
+     - 2.81 um pin
+   * - Metal5
+     - 2 mA/um
+     - 0.0010
+     - 0.0007
+     - 2 um strap
+   * - TopVia1
+     - 1.4 mA/cut
+     - 0.020
+     - 0.020
+     - 2-cut via at (1402.5, 1024.4)
+   * - TopMetal1
+     - 15 mA/um
+     - 0.000
+     - 0.000
+     - see below
+
+Read per square micron of cut (``--cut-basis area``), Via1 to Via4 reach
+0.761 (VDD) and 0.778 (VSS) and TopVia1 0.114, so the partition passes under
+either reading. The worst Metal1 current, 0.063 mA, equals the solver's own
+maximum in ``ir/VDD.log`` (6.30e-05 A).
+
+TopMetal1 shows no current because the sign-off run makes the partition's
+TopMetal1 stripes its voltage sources, so every node on them is held at the
+supply. The figure says nothing about these stripes, and their load is only
+seen in the top's run, where the partition pins are fed from the top grid.
 
 Failure cases
 -------------
@@ -161,21 +254,28 @@ Each check was run once on an input that it must reject:
      - routed partition with ``CHECK_LIMIT=0.5``
      - FAIL at 0.67%
    * - current density
-     - sign-off folder without ``ir/``
-     - ``FAIL: no ir/NET.current.csv in build/signoff/voltri_group``
+     - the top, whose sign-off folder does not exist yet
+     - ``FAIL: no ir/NET.current.csv in .../build/signoff/voltri_lag``
    * - current density
-     - CSV written at run time with a Metal4 strap of 2.2 um at 5.1 mA
-     - ``FAIL: Metal4 ... worst 1.159 of 2 mA/um``
+     - partition with ``--limit 0.2``
+     - ``FAIL: Metal1 cell pin ... worst 0.2196 of 1 mA/um``
    * - current density
-     - CSV with an unknown header
-     - ``unread header ['net', 'value']``
+     - copy of the partition's CSVs with the Via1 row at (1402.355, 1024.38)
+       raised from 0.055 mA to 3 mA
+     - ``FAIL: Via1 grid ... worst 1.5000 of 0.4 mA/cut, 3 mA through 5 cuts``
+   * - current density
+     - copy with one extra Metal5 row at (3, 3) to (6, 3), where the net has
+       no shape
+     - ``FAIL: Metal5 1 rows without a shape``
+   * - current density
+     - ``--db`` naming no file
+     - ``FAIL: no database /nope.odb``
 
 Not checked
 -----------
 
 The channel and hold-buffer figures of the top wait for its final
-database. The current-density check waits for a sign-off run that gets
-through the IR analysis, and its CSV reading must be checked against it.
-The kit's cut values (0.4 for Via1 to Via4, 1.4 for TopVia1 and 10 for
-TopVia2) are read per cut. Read per square micron of cut instead, the
-Via1 limit would be about 0.014 mA, far below the wire it joins.
+database. The top's current density waits for its sign-off run, and until
+then ``make check-current-density`` fails. The partition's TopMetal1 is not
+judged in a useful way (see above), and the solver's currents rest on the
+sign-off run's power figures, so they are as good as its activity.

@@ -16,7 +16,7 @@ CHECKS_HOLD_PCT ?= 10
 CHECKS_DENSITY_RATIO ?= 1.0
 
 CHECKS_OPENROAD = openroad -exit -no_init -no_splash -threads 1
-CHECKS_PYTHON ?= python3
+CHECKS_DENSITY_OPENROAD = openroad -python -no_splash -exit -threads 1
 
 .PHONY: checks check-utilization check-channels check-hold-buffers check-current-density
 
@@ -37,10 +37,15 @@ check-hold-buffers:
 	done; \
 	exit $$status
 
+# Each level against the database that its sign-off run read, both run
 check-current-density:
-	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_current_density.py \
-		--lef $(CHECKS_TECH_LEF) --limit $(CHECKS_DENSITY_RATIO) \
-		$(CHECKS_GROUP_SIGNOFF) $(CHECKS_TOP_SIGNOFF)
+	status=0; \
+	for level in "$(CHECKS_GROUP_DB) $(CHECKS_GROUP_SIGNOFF)" "$(CHECKS_TOP_DB) $(CHECKS_TOP_SIGNOFF)"; do \
+		set -- $$level; \
+		$(CHECKS_DENSITY_OPENROAD) $(CHECKS_ROOT)/scripts/check_current_density.py \
+			--lef $(CHECKS_TECH_LEF) --limit $(CHECKS_DENSITY_RATIO) --db $$1 --signoff $$2 || status=1; \
+	done; \
+	exit $$status
 
 # All four, each run to its verdict
 checks:
