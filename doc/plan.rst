@@ -175,6 +175,35 @@ Each DOUT bit of a 512x32 SRAM is captured by a flip-flop in the first row
 under its pin. The band's placed density stays near 50 to 60%, and the
 placed partition is at 48.1% of its core.
 
+RTL freeze and outlines
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 5d366e2: later commits change no file under
+``rtl/``. The routed partition of that RTL holds 1,272,744 um2 of cells and
+602,601 um2 of SRAM, 53.0% of its core, one point over the specification's
+52% (run record "Clock tree and routing of voltri_group"). At 52% with the
+same cells and the same width, the outlines are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - built now
+     - at 52% utilization
+   * - partition (die)
+     - 1,440.00 x 2,487.24 um
+     - 1,440.00 x 2,540.16 um
+   * - partition core, 3.78 um rows
+     - 1,430.40 x 2,472.12 um, 654 rows
+     - 1,430.40 x 2,525.04 um, 668 rows
+   * - top die
+     - 3,320.16 x 5,076.54 um
+     - 3,320.16 x 5,182.38 um
+
+The top's height follows from two partitions, the 40 um middle channel and
+two 30 um outer channels, rounded up to whole rows. The taller outline is
+for the next build; the runs in runs/ use the outline built now.
+
 Clocks and resets
 -----------------
 

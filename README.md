@@ -8,33 +8,47 @@ access ports, and the top `voltri_lag` maps 256 flow buckets to four
 The specification is doc/interface.rst, the plan doc/plan.rst and the review
 table doc/design_review.rst.
 
-![voltri_lag placed: four partitions around the spine, cell density](runs/voltri_lag_placed.png)
+![voltri_group routed: SRAMs at the four corners, logic between them](runs/voltri_group_routed.png)
 
-The design is not signed off. Both levels are placed on their floorplans at
-8 ns with ideal clocks; no clock tree, routing or GDS exists yet.
+The design is not signed off. The partition is routed to GDS at the RTL
+freeze and has had one full sign-off run, which meets timing in both modes
+at slow and fast and leaves two open items (a slew miss at one SRAM pin and
+the routed utilization of 53%). The top has its H-tree and clock trees and
+is in detailed routing; it has no GDS or sign-off run yet (see Status).
 
 ## Targets and results
 
-Figures before routing rest on placement parasitics and ideal clocks, and are
-estimates.
+Figures name the run that made them. Figures from placement or from the
+partition's abstract are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, every run at both levels | pass | 11 of 11 pass, about 11 s of simulation | `signoff run --only lock,design,bench`, commit fd1905c |
-| `ingress_accept_pct`, `uplink_words_per_cycle_pct` | 100, 100 | 100, 100 | bench workload run, commit f47942c |
-| one member not ready for 100 us, others at full rate | 100 | 100 | bench stall run, commit f47942c |
-| mutants caught, all / control | 85% / 70% | top 97% (29 of 30) and 95%, both pass; partition 80% (24 of 30, open in tb/pending) and 100% | `signoff run --only mutants`, commits fd1905c and later |
+| bench, every run at both levels | pass | 11 of 11 pass | partition sign-off run (runs/signoff/voltri_group.txt) |
+| `ingress_accept_pct`, `uplink_words_per_cycle_pct` | 100, 100 | 100, 100 | bench workload run |
+| coverage, lines and branches | 90% | 100% and 100% at both levels | runs/coverage.rst |
+| mutants caught, all / control | 85% / 70% | top 97% and 95%; partition 80% (open, tb/pending) and 100% | `signoff run --only mutants` |
+| gate-level bench, synthesized and final partition netlist | pass | 22 of 22 | partition sign-off run |
 | no control output unknown after reset (R5) | none | none | `make xcheck`, runs/xcheck.rst |
-| Murphi models (`make model`) | pass | pass, five configurations and ten faulty variants | runs/model.rst |
-| partition cells, first synthesis | estimate 17,000 | 31,349 at NUM_TC 2; 38,774 with 34 clock gates | `make count`, runs/sizing.rst |
-| top cells without partitions | estimate 13,000 | 23,614 | `make count`, runs/sizing.rst |
-| partition setup WNS, placed, slow, func | about -0.4 ns or better | -0.115 ns (TNS -0.18 ns) | runs/voltri_group_place.rst, run 5 |
-| partition utilization (final database) | 52% | 48.1% placed, estimated 52.1% after tree and repair | runs/voltri_group_place.rst |
-| partition outline | from synthesis at 52% | 1,440 x 2,487.24 um | runs/voltri_group_place.rst |
-| top setup WNS, placed, slow, func | about -0.4 ns or better | +0.013 ns (TNS 0); shift +13.26 ns | runs/voltri_lag_place.rst |
-| hold before repair, placed, slow | repaired after the tree | partition -0.20 ns, top -0.095 ns | runs/voltri_group_place.rst, runs/voltri_lag_place.rst |
-| die | from the partitions and a spine | 3,320.16 x 5,076.54 um, vertical arm 380 um, middle channel 39.9 um | runs/voltri_lag_place.rst |
-| IR drop, tap spread, insertion, skew, hold buffers, channel widths | specification | not measured: no clock tree or routing yet | |
+| scan shift through every chain | pass | partition 4 chains, 10,065 flops, pass; flat top not yet run on final netlists | `make scan-sim`, runs/scan.rst |
+| partition setup and hold, func and shift, slow and fast | 0 ns | met (slack check 42 of 42) | partition sign-off run |
+| partition slew, capacitance, fanout | Liberty | one pin 0.606 ns against 0.595 ns (bank 0 `A_DIN[14]`) | partition sign-off run, signoff/pending |
+| partition utilization, final database | 52% | 53.0% | `make check-utilization`, runs/voltri_group_route.rst |
+| partition IR drop | 1.5% | 0.09% (1.05 mV) | partition sign-off run |
+| grid current density, partition | LEF DC limits | worst 0.22 of the limit (Metal1 cell pin) | `make check-current-density`, runs/checks.rst |
+| hold buffers, partition | under 10% of cell area | 1.01% (788 buffers) | `make check-hold-buffers` |
+| partition DRC, LVS, antennas, routing | clean | LVS, antenna and routing pass; DRC see Status | partition sign-off run |
+| channel widths | 40 um | outer 30 and 31.08 um, middle 39.9 um (placed top) | `make check-channels`, runs/checks.rst |
+| tap spread, insertion, flat skew | 120 ps, 5.1 ns, 0.8 ns | not yet measured on routed data | `make flat-timing`, runs/flat_timing.rst |
+| flat setup and hold | 0 ns | not yet run on routed data | `make flat-timing` |
+| partition outline | 52% | built 1,440 x 2,487.24 um; at 52%, 1,440 x 2,540.16 um | doc/plan.rst, RTL freeze |
+| die | from the partitions and a spine | built 3,320.16 x 5,076.54 um; at 52%, 3,320.16 x 5,182.38 um | doc/plan.rst |
+
+## Status
+
+The RTL is frozen at commit 5d366e2 (doc/plan.rst, "RTL freeze and
+outlines"). Both levels' flows run from synthesis with `make group-final`
+and `make top-final`. What stands open is listed in signoff/pending and
+tb/pending with its figure.
 
 ## Use
 
@@ -44,14 +58,20 @@ sign-off tool; only SIGNOFF PASS is signed off. The test command is
     make ci
 
 It runs, side by side, the reference model's check, the four-state check,
-`signoff run --only lock,design,bench,mutants` on both levels, the partition's
-flow through global placement with its placement and floorplan checks, and
-`signoff run --early` on the placed partition and on the top's synthesized
-netlist. Open items stand in tb/pending. It needs OpenROAD-flow-scripts
+`signoff run --only lock,design,bench,mutants,coverage` on both levels, the
+partition's flow through global placement with its placement and floorplan
+checks, and `signoff run --early` on the placed partition and on the top's
+synthesized netlist (about 15 minutes). It needs OpenROAD-flow-scripts
 (`FLOW_HOME`), the IHP SG13G2 kit (`PDK_ROOT`), Yosys, OpenROAD, Verilator
 and Icarus Verilog.
 
-Other targets: `make model` runs the Murphi models (Debian package rumur),
-`make count` counts cells at first synthesis, `make group-place` and `make
-top-place` run each level through placement, and `make group-timing`,
-`group-check` and `group-image` report on the placed partition.
+`make signoff` builds both levels from their sources to GDS, runs the
+sign-off command on each, then flat timing (`make flat-timing`), the scan
+shift simulation (`make scan-sim`), the project's own checks (`make
+checks`: utilization, channel widths, hold-buffer area, grid current
+density), the four-state check and `make handoff`, which collects GDS, LEF,
+Liberty, netlists, SPEF and SDC in build/handoff. It takes several hours and
+runs outside CI. Other targets: `make model` runs the Murphi models (Debian
+package rumur), `make count` counts cells at first synthesis,
+`make group-final` and `make top-final` run one level's flow, and `make
+group-abstract` writes the partition's views, one corner a session.
