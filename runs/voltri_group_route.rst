@@ -130,4 +130,25 @@ which at the same width is 668 rows: the partition becomes 1,440.00 x
 Sign-off of the final run
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-See the excerpt in ``runs/signoff/voltri_group.txt``.
+``signoff run signoff/voltri_group.toml -j 6`` on the final database
+(lines as printed in ``runs/signoff/voltri_group.txt``). Every check that
+ended passed except two:
+
+* ``electrical``: one pin over the slew limit at slow, in both modes::
+
+      fail slew/func/slow_1p08V_125C: 1 pins over; worst
+           u_cell_buffer.g_bank[0].u_sram.u_sram/A_DIN[14] 0.6063 ns (at most 0.5952)
+
+  The pin is bank 0's write data. Sizing its driver up is the first item
+  of the ECO.
+* ``mutants``: 24 of 30, the open item of tb/pending.
+
+Timing passes in both modes at both corners with extracted parasitics:
+setup +0.649 ns (func, slow) and hold +0.004 ns (fast). The gate-level bench
+passes on the synthesized and the final netlist (22 of 22), as do
+equivalence, the RTL comparison, LVS, routing, antennas, the grid and IR
+drop (0.09%, 1.05 mV, against 1.5%). The scan shift simulation passes on the
+final netlist through all four chains (``make scan-sim-group``, 13 min). The
+DRC decks were still running when this record was written (two of them,
+the latch-up and one other, had taken over 80 minutes each on one thread),
+so DRC has no verdict yet, and neither has the run as a whole.

@@ -30,7 +30,7 @@ partition's abstract are estimates.
 | gate-level bench, synthesized and final partition netlist | pass | 22 of 22 | partition sign-off run |
 | no control output unknown after reset (R5) | none | none | `make xcheck`, runs/xcheck.rst |
 | scan shift through every chain | pass | partition 4 chains, 10,065 flops, pass; flat top not yet run on final netlists | `make scan-sim`, runs/scan.rst |
-| partition setup and hold, func and shift, slow and fast | 0 ns | met (slack check 42 of 42) | partition sign-off run |
+| partition setup and hold, func and shift, slow and fast | 0 ns | setup +0.649 ns (func, slow), hold +0.004 ns (fast); slack check 42 of 42 | partition sign-off run |
 | partition slew, capacitance, fanout | Liberty | one pin 0.606 ns against 0.595 ns (bank 0 `A_DIN[14]`) | partition sign-off run, signoff/pending |
 | partition utilization, final database | 52% | 53.0% | `make check-utilization`, runs/voltri_group_route.rst |
 | partition IR drop | 1.5% | 0.09% (1.05 mV) | partition sign-off run |
