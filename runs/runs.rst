@@ -2,11 +2,12 @@ Runs
 ====
 
 One row for each flow run that decided something. Timing is at the slow
-corner in ``func``, with 5% OCV and the specification's uncertainty, ideal
-clocks and placement parasitics, so every figure before routing is an
-estimate. Overflow and DRC counts need global and detailed routing, which no
-run has reached yet. Area is the placed cell area without SRAMs or
-partitions.
+corner in ``func``, with 5% OCV and the specification's uncertainty. Rows
+that stop at placement use ideal clocks and placement parasitics, so their
+figures are estimates. Routed rows give the sign-off command's figures with
+extracted parasitics (hold at the fast corner) where a sign-off run was
+made, and the flow's own estimate otherwise. DRC is the detailed router's
+count of violations left; the kit's DRC deck is in the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -77,3 +78,25 @@ partitions.
      - not run
      - 837,000 um2 in the arm, 47.6% of its rows
      - Placement of voltri_lag
+   * - group trial
+     - voltri_group
+     - a21ddaf
+     - GDS
+     - -0.614 (sign-off)
+     - -0.84 (3 endpoints)
+     - -0.014 (sign-off, fast)
+     - 0
+     - 0
+     - 52.9% utilization
+     - Clock tree and routing of voltri_group, trial run
+   * - group final
+     - voltri_group
+     - 5d366e2
+     - GDS, sign-off run
+     - +0.649 (sign-off)
+     - 0
+     - +0.004 (sign-off, fast)
+     - 0
+     - 0
+     - 53.0% utilization
+     - Clock tree and routing of voltri_group, final run
