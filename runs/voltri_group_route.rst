@@ -141,7 +141,7 @@ ended passed except two:
 
   The pin is bank 0's write data. Sizing its driver up is the first item
   of the ECO.
-* ``mutants``: 24 of 30, the open item of tb/pending.
+* ``mutants``: 24 of 30, the open item of signoff/pending.
 
 Timing passes in both modes at both corners with extracted parasitics:
 setup +0.649 ns (func, slow) and hold +0.004 ns (fast). The gate-level bench

@@ -26,7 +26,7 @@ partition's abstract are estimates.
 | bench, every run at both levels | pass | 11 of 11 pass | partition sign-off run (runs/signoff/voltri_group.txt) |
 | `ingress_accept_pct`, `uplink_words_per_cycle_pct` | 100, 100 | 100, 100 | bench workload run |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | runs/coverage.rst |
-| mutants caught, all / control | 85% / 70% | top 97% and 95%; partition 80% (open, tb/pending) and 100% | `signoff run --only mutants` |
+| mutants caught, all / control | 85% / 70% | top 97% and 95%; partition 80% (open, signoff/pending) and 100% | `signoff run --only mutants` |
 | gate-level bench, synthesized and final partition netlist | pass | 22 of 22 | partition sign-off run |
 | no control output unknown after reset (R5) | none | none | `make xcheck`, runs/xcheck.rst |
 | scan shift through every chain | pass | partition 4 chains, 10,065 flops, pass; flat top not yet run on final netlists | `make scan-sim`, runs/scan.rst |
@@ -47,8 +47,7 @@ partition's abstract are estimates.
 
 The RTL is frozen at commit 5d366e2 (doc/plan.rst, "RTL freeze and
 outlines"). Both levels' flows run from synthesis with `make group-final`
-and `make top-final`. What stands open is listed in signoff/pending and
-tb/pending with its figure.
+and `make top-final`. What stands open is listed in signoff/pending with its figure.
 
 ## Use
 
