@@ -93,8 +93,12 @@ if {$mode eq "shift"} {
 }
 
 # Resets
+# The resets' input delay is taken from the clock itself, not from the
+# registers' mean arrival. Against a reference pin, the bound below would
+# count that pin's clock latency as part of the reset's delay, which
+# -ignore_clock_latency does not remove.
 set resets [get_ports {rst_n rst_axil_n}]
-set_input_delay {*}$core_clock 0 $resets
+set_input_delay -clock clk 0 $resets
 # rst_n and rst_axil_n are asynchronous (interface specification, Top ports).
 # Each reaches a reset synchronizer, and in test mode the flip-flops' reset
 # pins, so we bound its delay to half a period and drop its hold check.

@@ -24,7 +24,9 @@ TOP_ORFS = mkdir -p $(TOP_WORK) && cd $(TOP_WORK) && \
 # name. The views are estimates until the partition is routed. Before the
 # partition is placed, GROUP_ABSTRACT_STAGE=2_floorplan takes its floorplan.
 # The abstract declares no symmetry, and the copies stand mirrored, so the
-# LEF gets SYMMETRY X Y.
+# LEF gets SYMMETRY X Y. From a database with a clock tree, the mean
+# latency of the partition's registers is written to insertion.txt, which
+# the top's tree aims at.
 GROUP_ABSTRACT = $(TOP_WORK)/group
 GROUP_ABSTRACT_STAGE ?= 3_place
 GROUP_RESULTS ?= $(TOP_ROOT)/build/flow-group/results/ihp-sg13g2/voltri_group/base
@@ -37,7 +39,7 @@ GROUP_VIEWS_ORFS = cd $(GROUP_VIEWS_WORK) && \
 	NUM_CORES=$(TOP_THREADS) ABSTRACT_SOURCE=$(GROUP_ABSTRACT_STAGE)
 
 .PHONY: group-abstract top-synth top-floorplan top-place top-check top-timing top-image \
-	top-netlist
+	top-netlist top-cts top-grt top-final top-corner top-clock-layers
 
 # The partition's own flow is not started from here: its database must exist.
 group-abstract: flow-home
@@ -53,6 +55,12 @@ group-abstract: flow-home
 			> $(GROUP_ABSTRACT)/voltri_group_$$corner.lib || exit 1; \
 	done
 	sed '/^  SIZE /a\  SYMMETRY X Y ;' $(GROUP_VIEWS)/voltri_group.lef > $(GROUP_ABSTRACT)/voltri_group.lef
+	rm -f $(GROUP_ABSTRACT)/insertion.txt
+	case $(GROUP_ABSTRACT_STAGE) in 2_*|3_*) ;; *) \
+		$(GROUP_VIEWS_ORFS) CORNERS=slow run RUN_SCRIPT=$(TOP_ROOT)/flow/voltri_lag/group_insertion.tcl \
+			RUN_LOG_NAME_STEM=group_insertion GROUP_INSERTION_STAGE=$(GROUP_ABSTRACT_STAGE) \
+			GROUP_INSERTION_FILE=$(GROUP_ABSTRACT)/insertion.txt || exit 1 ;; \
+	esac
 	echo "$(GROUP_SOURCE_DB)" > $(GROUP_ABSTRACT)/source.txt
 
 $(GROUP_ABSTRACT)/voltri_group.lef:
@@ -69,6 +77,20 @@ top-place: top-floorplan
 	$(TOP_ORFS) place
 	$(MAKE) --no-print-directory -C $(TOP_ROOT) top-check top-timing top-image
 
+# Clock tree, routing and GDS
+# Each stage restarts from the database of the stage before it. Plain
+# ORFS targets would rerun every stage whose hook scripts are newer than
+# its database, from the floorplan on.
+top-cts: flow-home
+	$(TOP_ORFS) do-cts
+
+top-grt: flow-home
+	$(TOP_ORFS) do-grt
+
+top-final: flow-home
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(TOP_ORFS) do-gds
+
 # A script in an openroad session with the flow's settings and paths
 TOP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/$(strip $(1)) RUN_LOG_NAME_STEM=$(strip $(2))
 
@@ -81,6 +103,19 @@ top-timing:
 	$(call TOP_RUN, flow/common/report_timing.tcl, timing_func) CHECK_STAGE=3_place CHECK_MODE=func
 	$(call TOP_RUN, flow/common/report_timing.tcl, timing_shift) CHECK_STAGE=3_place CHECK_MODE=shift
 	$(call TOP_RUN, flow/voltri_lag/report_spine.tcl, spine) CHECK_STAGE=3_place
+
+# Timing of a stage at one corner and in one mode, with the tree propagated
+# (make top-corner CHECK_STAGE=4_cts CHECK_MODE=func CHECK_CORNER=fast)
+CHECK_STAGE ?= 4_cts
+CHECK_MODE ?= func
+CHECK_CORNER ?= slow
+top-corner:
+	$(call TOP_RUN, flow/voltri_lag/report_corner.tcl, timing_$(CHECK_STAGE)_$(CHECK_MODE)_$(CHECK_CORNER)) \
+		CHECK_STAGE=$(CHECK_STAGE) CHECK_MODE=$(CHECK_MODE) CHECK_CORNER=$(CHECK_CORNER) CHECK_SPEF=$(CHECK_SPEF)
+
+# Layers of the H-tree's routed wires
+top-clock-layers:
+	$(call TOP_RUN, flow/voltri_lag/check_clock_layers.tcl, check_clock_layers) CHECK_STAGE=$(CHECK_STAGE)
 
 top-image:
 	$(call TOP_RUN, flow/common/save_image.tcl, image) \

@@ -324,7 +324,8 @@ foreach net {VDD VSS} {
 
 # Scan chains
 # Four top chains run from scan_in[16..19] to scan_out[16..19], cover every
-# scan flop of the top once, and none ends on a synchronizer's first stage.
+# scan flop of the top once, and none ends on a synchronizer's first stage
+# or on a flop whose Q reaches another output port.
 set covered {}
 set chain_count 0
 for {set port 16} {$port < 20} {incr port} {
@@ -336,7 +337,11 @@ for {set port 16} {$port < 20} {incr port} {
   check {[llength $order] > 0 && $ends eq [list "scan_out\[$port\]"]} \
     "chain $port has [llength $order] flops and ends at [join $ends]"
   if {[llength $order]} {
-    check {![string match {*/stage1*} [lindex $order end]]} "chain $port ends on [lindex $order end]"
+    set last [lindex $order end]
+    check {![string match {*/stage1*} $last]} "chain $port ends on $last, no synchronizer's first stage"
+    set reached [lindex [scan_successor [[[$block findInst $last] findITerm Q] getNet]] 1]
+    set others [lsearch -all -inline -not -exact $reached "scan_out\[$port\]"]
+    check {[llength $others] == 0} "last flop of chain $port reaches no port but scan_out\[$port\] [lrange $others 0 2]"
     incr chain_count
   }
   foreach name $order {

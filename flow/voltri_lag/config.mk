@@ -26,6 +26,10 @@ export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 
+# The routed partition's layout is merged into the top's GDS.
+GROUP_GDS ?= $(TOP_ROOT)/build/flow-group/results/ihp-sg13g2/voltri_group/base/6_final.gds
+export ADDITIONAL_GDS += $(GROUP_GDS)
+
 # Without views (the netlist for CI), a copy of the partition's port list
 # stands in for it.
 ifneq ($(TOP_GROUP_PORTS),)
@@ -96,3 +100,50 @@ export TNS_END_PERCENT = 100
 # arm's edge, onto the partitions (DPL-0033, 657 cells out of rows), so the
 # legalizer's result stands.
 export ENABLE_DPO = 0
+
+# Clock tree
+# htree.tcl draws the trunk, branches and stubs to the partition taps and
+# roots the top's own trees at the branch ends and the center. The tree
+# builder expands only those roots, and clock_post.tcl puts delays ahead of
+# them so that the top's registers are clocked with the partitions'.
+export PRE_CTS_TCL = $(TOP_DIR)/htree.tcl
+export POST_CTS_TCL = $(TOP_DIR)/clock_post.tcl
+export TOP_HTREE_BUFFER = sg13g2_buf_16
+export TOP_ROOT_BUFFER = sg13g2_buf_8
+export TOP_HTREE_METAL5_SPAN = 500
+export TOP_HTREE_TOPMETAL_SPAN = 1300
+export TOP_CLOCK_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1
+export TOP_CLOCK_CORNER = slow
+# The partition's insertion from its tap to its registers at the slow
+# corner, in ns, as 'make group-abstract' read it from the partition's
+# tree. Without a tree it is an estimate.
+TOP_GROUP_INSERTION_READ := $(shell cat $(GROUP_ABSTRACT)/insertion.txt 2>/dev/null)
+export TOP_GROUP_INSERTION ?= $(if $(TOP_GROUP_INSERTION_READ),$(TOP_GROUP_INSERTION_READ),1.5)
+# The kit's fanout limit of 8 holds on clock nets too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+# Port budgets count from the registers' mean clock arrival, so timing is
+# repaired only once the tree exists, in clock_post.tcl.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(SDC_FILE)
+export SKIP_REPORT_METRICS = 1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_prep.tcl
+# About 1,000 tiles along the partitions' edges, each one or two wires over
+# (pin access to the partitions and the edge branches of the clock beside
+# them), stayed over after 30 rounds without converging. The detailed
+# router takes them, so global routing stops after 10 rounds.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_repair.tcl
+# Antennas are repaired after detailed routing only. With the overflow
+# along the partitions, the global router's repair rerouted its nets for
+# over 15 minutes in its first round, even with no overflow iterations.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/supplies.tcl
+# Each round of antenna repair after detailed routing reruns the router's
+# first passes, so two rounds at most.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# Filler only, with no decap cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -44,14 +44,21 @@ foreach inst [scan_flops] {
 set flops [lsort -real -index 1 $flops]
 set total [llength $flops]
 
+# Chain ends
+# The last flop's Q becomes scan_out. A synchronizer's first stage must feed
+# only its second stage, and a flop whose Q reaches an output port would
+# put scan_out on the port's net, so neither ends a chain.
+set ::sync_first_stages {*/stage1*}
+proc may_end_chain {inst} {
+  expr {![matches_any [$inst getName] $::sync_first_stages] && ![drives_port $inst Q]}
+}
+
 # Chains
 # Chain k takes the k-th quarter of all flops by height. Within it the
 # west-channel flops come first from south to north, then the arm's flops in
-# lanes, then the east-channel flops from north to south. A synchronizer's
-# first stage must feed only its second stage, so no chain ends on one.
+# lanes, then the east-channel flops from north to south.
 set first_port 16
 set chains 4
-set keep_off_end {*/stage1*}
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set enable [port_net scan_en]
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -70,9 +77,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set order [concat $west $arm [lreverse $east]]
 
   for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    if {![matches_any [[lindex $order $index] getName] $keep_off_end]} {
+    if {[may_end_chain [lindex $order $index]]} {
       break
     }
+  }
+  if {$index < 0} {
+    error "scan: no flop of chain [expr {$first_port + $chain}] may end it"
   }
   set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 

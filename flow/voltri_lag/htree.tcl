@@ -1,0 +1,283 @@
+# H-tree of clk: trunk from the southwest corner along the south channel
+# and up the arm to the center, branches north and south to the height of
+# the partition taps, stubs to the four taps. The top's own registers hang
+# from the branch ends and the center on roots that the tree builder
+# expands afterwards (clock_post.tcl sizes their delays).
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set buffer_master [[ord::get_db] findMaster $::env(TOP_HTREE_BUFFER)]
+set root_master [[ord::get_db] findMaster $::env(TOP_ROOT_BUFFER)]
+
+# Placement guides
+# The guides have done their work in global placement. The legalizer keeps
+# every cell that belongs to no guide out of them, which would push the
+# tree's buffers out of the center and the south end of the arm.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+proc um {value} {
+  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Partitions and their taps
+set taps {}
+set arm_west [$die xMin]
+set arm_east [$die xMax]
+set south_edge [$die yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "voltri_group"} {
+    continue
+  }
+  if {![regexp {(\d+)$} [$inst getName] -> group]} {
+    error "htree: cannot tell the group of [$inst getName]"
+  }
+  set iterm [$inst findITerm clk]
+  if {$iterm eq "NULL"} {
+    error "htree: [$inst getName] has no pin clk"
+  }
+  dict set taps $group $iterm
+  set box [$inst getBBox]
+  if {[$box xMax] < [$die xMax] / 2} {
+    set arm_west [expr {max($arm_west, [$box xMax])}]
+  } else {
+    set arm_east [expr {min($arm_east, [$box xMin])}]
+  }
+  set south_edge [expr {min($south_edge, [$box yMin])}]
+}
+if {[lsort [dict keys $taps]] ne {0 1 2 3}} {
+  error "htree: expected partitions 0 to 3, found [lsort [dict keys $taps]]"
+}
+
+proc tap_point {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Every tap faces the arm, so the north taps share one height and the south
+# taps another. A mismatch means a partition is turned the wrong way.
+set arm_x [expr {($arm_west + $arm_east) / 2}]
+set center_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set north_y {}
+set south_y {}
+dict for {group iterm} $taps {
+  lassign [tap_point $iterm] x y
+  if {$y > $center_y} {
+    lappend north_y $y
+  } else {
+    lappend south_y $y
+  }
+}
+if {[llength $north_y] != 2 || [llength $south_y] != 2 ||
+    abs([lindex $north_y 0] - [lindex $north_y 1]) > $dbu ||
+    abs([lindex $south_y 0] - [lindex $south_y 1]) > $dbu} {
+  error "htree: taps are not level in pairs (north [lmap y $north_y {um $y}], south [lmap y $south_y {um $y}])"
+}
+set north_y [lindex $north_y 0]
+set south_y [lindex $south_y 0]
+
+# The tree is balanced around the center of the taps, which is the middle
+# of the die only while the partitions stand symmetrically.
+set center_y [expr {($north_y + $south_y) / 2}]
+set trunk_y [expr {([$die yMin] + $south_edge) / 2}]
+
+# Clock port and sinks
+# The port stage of each partition has its receive registers in the outer
+# channel at the die edge and the rest at the partition's pin cluster in
+# the arm. The two sets get roots of their own.
+set port [$block findBTerm clk]
+set clock_net [$port getNet]
+set port_box [$port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+
+set port_sinks {}
+set edge_sinks {}
+set core_sinks {}
+set gate_sinks {}
+set tap_sinks {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set name [string map {\\ {}} [$inst getName]]
+  lassign [$inst getLocation] x y
+  if {[[$inst getMaster] getName] eq "voltri_group"} {
+    lappend tap_sinks $iterm
+  } elseif {[regexp {^gen_group\[(\d+)\]\.u_port/} $name -> group]} {
+    if {$x < $arm_west || $x > $arm_east} {
+      dict lappend edge_sinks $group $iterm
+    } else {
+      dict lappend port_sinks $group $iterm
+    }
+  } elseif {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    lappend gate_sinks $iterm
+  } else {
+    lappend core_sinks $iterm
+  }
+}
+if {[llength $tap_sinks] != 4 || [lsort [dict keys $port_sinks]] ne {0 1 2 3}} {
+  error "htree: expected four taps and four port stages on [$clock_net getName]"
+}
+
+# Buffers and nets
+proc add_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  $inst setLocation [expr {int($x - $width / 2)}] [expr {int($y - $height / 2)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc drive {inst net_name} {
+  set net [odb::dbNet_create [ord::get_db_block] $net_name]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  return $net
+}
+
+proc feed {net inst} {
+  [$inst findITerm A] connect $net
+}
+
+proc move_sinks {sinks net} {
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $net
+  }
+}
+
+# A buffered wire along straight legs. Each leg is split into equal spans
+# no longer than its layer's limit, Metal5 across and TopMetal1 up, with a
+# buffer at the start of each span. Returns the net that reaches the last
+# point.
+proc run_wire {net name points} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::env(TOP_HTREE_BUFFER)]
+  set index 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set span [expr {$y0 == $y1 ? $::env(TOP_HTREE_METAL5_SPAN) : $::env(TOP_HTREE_TOPMETAL_SPAN)}]
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {max(1, int(ceil($length / double($span * $dbu))))}]
+    for {set step 0} {$step < $count} {incr step} {
+      set x [expr {$x0 + $step * ($x1 - $x0) / double($count)}]
+      set y [expr {$y0 + $step * ($y1 - $y0) / double($count)}]
+      set inst [add_buffer ${name}_$index $master $x $y]
+      feed $net $inst
+      set net [drive $inst clk_${name}_$index]
+      puts [format "htree: %s at (%.1f, %.1f)" [$inst getName] [um $x] [um $y]]
+      incr index
+    }
+  }
+  return $net
+}
+
+# Port stage roots
+# A root buffer hangs from a branch end. The tree builder expands the net
+# that it drives, and clock_post.tcl puts delays ahead of it.
+set ::clock_roots {}
+proc add_root {name feed_net x y sinks} {
+  set master [[ord::get_db] findMaster $::env(TOP_ROOT_BUFFER)]
+  set root [add_buffer clock_root_$name $master $x $y]
+  feed $feed_net $root
+  set net [drive $root clk_$name]
+  move_sinks $sinks $net
+  lappend ::clock_roots clk_$name
+  puts "htree: clk_$name has [llength $sinks] sinks"
+}
+
+# Trunk
+set net [run_wire $clock_net htree_trunk [list [list $port_x $trunk_y] [list $arm_x $trunk_y] \
+  [list $arm_x $center_y]]]
+set center [add_buffer htree_center $buffer_master $arm_x $center_y]
+feed $net $center
+set center_net [drive $center clk_htree_center]
+puts [format "htree: htree_center at (%.1f, %.1f)" [um $arm_x] [um $center_y]]
+
+# Branches
+# Each branch end drives its two taps over Metal5 stubs, and the roots of
+# the port stages of those two partitions, a fifth of the way from the
+# branch end to each tap.
+foreach {side y} [list north $north_y south $south_y] {
+  set inst [add_buffer htree_$side $buffer_master $arm_x $y]
+  feed $center_net $inst
+  set end_net [drive $inst clk_$side]
+  puts [format "htree: htree_%s at (%.1f, %.1f)" $side [um $arm_x] [um $y]]
+  dict for {group iterm} $taps {
+    lassign [tap_point $iterm] tap_x tap_y
+    if {abs($tap_y - $y) > $dbu} {
+      continue
+    }
+    move_sinks [list $iterm] $end_net
+    add_root port$group $end_net [expr {$arm_x + ($tap_x - $arm_x) / 5}] $y [dict get $port_sinks $group]
+  }
+}
+
+# Edge branches
+# The receive registers in the outer channels are reached through the
+# middle channel and up and down the outer channels to the height of the
+# taps, so the partitions' outlines are never crossed.
+set west_x [expr {([$die xMin] + [[[[dict get $taps 0] getInst] getBBox] xMin]) / 2}]
+set east_x [expr {([$die xMax] + [[[[dict get $taps 2] getInst] getBBox] xMax]) / 2}]
+foreach {side x} [list west $west_x east $east_x] {
+  set net [run_wire $center_net htree_$side [list [list $arm_x $center_y] [list $x $center_y]]]
+  set corner [add_buffer htree_${side}_middle $buffer_master $x $center_y]
+  feed $net $corner
+  set corner_net [drive $corner clk_htree_${side}_middle]
+  foreach {end y} [list north $north_y south $south_y] {
+    set inst [add_buffer htree_${side}_$end $buffer_master $x $y]
+    feed $corner_net $inst
+    set end_net [drive $inst clk_htree_${side}_$end]
+    dict for {group iterm} $taps {
+      lassign [tap_point $iterm] tap_x tap_y
+      if {abs($tap_y - $y) > $dbu || ($tap_x < $arm_x) != ($x < $arm_x) || ![dict exists $edge_sinks $group]} {
+        continue
+      }
+      add_root edge$group $end_net $x $y [dict get $edge_sinks $group]
+    }
+  }
+}
+
+# Core root, beside the center buffer
+add_root core $center_net [expr {$arm_x + 20 * $dbu}] $center_y $core_sinks
+
+# Clock gates
+# A gate on the core tree would clock its registers a gate and a tree
+# later than the core's, by over a nanosecond. The gates get a root of
+# their own, so that clock_post.tcl can time their registers with the rest.
+# The gated nets get a tree only if they are listed.
+if {[llength $gate_sinks]} {
+  add_root gates $center_net [expr {$arm_x - 20 * $dbu}] $center_y $gate_sinks
+  set ::clock_roots [lsearch -all -inline -not -exact $::clock_roots clk_gates]
+  foreach iterm $gate_sinks {
+    set gated [[[$iterm getInst] findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend ::clock_roots [$gated getName]
+    }
+  }
+}
+
+# The tree builder expands only the roots. CTS_ARGS replaces the flow's
+# own arguments, so they are repeated here, except -repair_clock_nets: it
+# would buffer the long nets of the H-tree itself.
+set ::env(CTS_ARGS) [list -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -clk_nets $::clock_roots]
+puts "htree: tree builder roots $::clock_roots"
+
+global_connect
+
+# The tree's own buffers are kept from resizing. Their nets stay free,
+# because the tree builder connects its own root buffers to them.
+foreach inst [$block getInsts] {
+  if {[string match htree_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}

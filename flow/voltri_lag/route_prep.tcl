@@ -1,0 +1,219 @@
+# Layers, capacity and antenna diodes ahead of global routing
+
+# Capacity by layer
+# Metal2 keeps half of its tracks for pin access and Metal3 half, while the
+# long wires go to Metal4 and up. Beside the member table every wire along
+# the arm shares a strip of 200 um, and with 0.65 on Metal2 and 0.15 above
+# the vertical tiles there overflowed.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
+
+# Global routing ends with some overflow along the partitions' edges (see
+# GLOBAL_ROUTE_ARGS), and every later incremental round would stop on it
+# (GRT-0116), the flow's own rounds too. Those rounds are given
+# -allow_congestion and no overflow iterations: with the overflow, each
+# iteration of an incremental round rerouted for minutes, and antenna
+# repair's first round had not ended after 30 minutes.
+if {[info commands ::route_prep_global_route] eq ""} {
+  rename ::global_route ::route_prep_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args} {
+      lappend args -allow_congestion -congestion_iterations 0
+    }
+    ::route_prep_global_route {*}$args
+  }
+}
+
+# The H-tree and the upper levels of the top's own trees run on Metal5 and
+# TopMetal1. The router gives this range to every clock net that clocks no
+# register directly, the nets to the partition taps among them.
+set_routing_layers -clock Metal5-TopMetal1
+
+# The tree builder gives its upper nets a non-default rule of double
+# spacing. On TopMetal1, the only vertical layer left to them, those nets
+# overflowed the arm, so the rules are taken off.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# Feedthroughs around the partitions
+# A few nets join the receive registers in an outer channel to logic in
+# the arm. The partitions block Metal1 to TopMetal1, and the router left
+# these nets straight across them, over tiles without capacity, instead of
+# around. Each gets two buffers in the middle channel, one at each end, so
+# that its far pins are reached along the channels: up or down the arm or
+# the outer channel, then across the middle channel.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set columns {}
+set middle_low [$die yMax]
+set middle_high [$die yMin]
+set column_low [$die yMax]
+set column_high [$die yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "voltri_group"} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict set columns [$box xMin] [$box xMax]
+  set column_low [expr {min($column_low, [$box yMin])}]
+  set column_high [expr {max($column_high, [$box yMax])}]
+  if {[$box yMin] > [$die yMax] / 2} {
+    set middle_high [expr {min($middle_high, [$box yMin])}]
+  } else {
+    set middle_low [expr {max($middle_low, [$box yMax])}]
+  }
+}
+set middle_y [expr {($middle_low + $middle_high) / 2}]
+set feed_master [[ord::get_db] findMaster sg13g2_buf_8]
+
+proc pin_x {object} {
+  set box [$object getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+# Pins beside a column, not in the channels above and below it
+proc beside {object low high} {
+  set box [$object getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  expr {$y > $low && $y < $high}
+}
+
+proc add_feed {name master net x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  set out [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  [$inst findITerm X] connect $out
+  return [list $inst $out]
+}
+
+set feeds {}
+set crossing 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_x [pin_x $driver]
+  if {![beside $driver $column_low $column_high]} {
+    continue
+  }
+  dict for {low high} $columns {
+    # The channel of each side of the column, in the middle channel
+    set west_x [expr {$low / 2}]
+    set east_x [expr {$high + 5 * $dbu}]
+    if {$low > [$die xMax] / 2} {
+      set west_x [expr {$low - 5 * $dbu}]
+      set east_x [expr {($high + [$die xMax]) / 2}]
+    }
+    if {$driver_x > $low && $driver_x < $high} {
+      continue
+    }
+    set driver_west [expr {$driver_x <= $low}]
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [beside $iterm $column_low $column_high] &&
+          ([pin_x $iterm] <= $low) != $driver_west &&
+          ([pin_x $iterm] <= $low || [pin_x $iterm] >= $high)} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set near_x [expr {$driver_west ? $west_x : $east_x}]
+    set far_x [expr {$driver_west ? $east_x : $west_x}]
+    lassign [add_feed feed_${crossing}_near $feed_master $net $near_x $middle_y] near near_net
+    lassign [add_feed feed_${crossing}_far $feed_master $near_net $far_x $middle_y] far_buffer far_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    lappend feeds $near $far_buffer
+    incr crossing
+    break
+  }
+}
+foreach inst $feeds {
+  $inst setDoNotTouch 1
+}
+puts "route_prep: $crossing nets led around the partitions through the middle channel"
+
+# Antenna diodes at the partition edges
+# The partition's abstract has no antenna values, so the router cannot see
+# the gate area behind an input pin or the wire behind an output pin. A
+# diode goes beside every partition input, on the top's net, and beside
+# every top gate that a partition output drives.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set gap [expr {2 * [$diode getWidth]}]
+
+proc add_diode {name net x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  return $inst
+}
+
+set diodes {}
+set inputs 0
+set gates 0
+foreach group [$block getInsts] {
+  if {[[$group getMaster] getName] ne "voltri_group"} {
+    continue
+  }
+  set box [$group getBBox]
+  foreach iterm [$group getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      # Just outside the partition edge that holds the pin
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      if {[$pin xMax] >= [$box xMax]} {
+        set x [expr {[$box xMax] + $gap}]
+      } elseif {[$pin xMin] <= [$box xMin]} {
+        set x [expr {[$box xMin] - 2 * $gap}]
+      } elseif {[$pin yMax] >= [$box yMax]} {
+        set y [expr {[$box yMax] + $gap}]
+      } else {
+        set y [expr {[$box yMin] - 2 * $gap}]
+      }
+      lappend diodes [add_diode antenna_in_$inputs $net $x $y]
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        set inst [$sink getInst]
+        if {![$sink isInputSignal] || [[$inst getMaster] isBlock] ||
+            [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        lappend diodes [add_diode antenna_out_$gates $net [expr {$x + [[$inst getMaster] getWidth]}] $y]
+        incr gates
+      }
+    }
+  }
+}
+puts "route_prep: $inputs diodes at partition inputs, $gates at gates driven by partition outputs"
+
+foreach inst $diodes {
+  $inst setDoNotTouch 1
+}
+source [file join [file dirname [info script]] supplies.tcl]
+detailed_placement
+check_placement -verbose
