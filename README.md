@@ -49,6 +49,17 @@ The RTL is frozen at commit 5d366e2 (doc/plan.rst, "RTL freeze and
 outlines"). Both levels' flows run from synthesis with `make group-final`
 and `make top-final`. What stands open is listed in signoff/pending with its figure.
 
+The top (run record "Clock tree and routing of voltri_lag") has its
+scripted H-tree and its own trees. On global-route parasitics at slow the
+four taps arrive within 41 ps of each other (1.514 to 1.555 ns), the port
+stages within 0.05 ns of their partitions' registers, and the core root
+0.18 ns late, over the 0.1 ns that the specification allows. Global routing
+leaves 2,475 tiles of overflow along the partitions' edges, and detailed
+routing of that database had not converged when this was written (8,447
+violations after its third round). So the top has no GDS, no sign-off run,
+and flat timing, the flat scan shift and the top's own checks have not run
+on final data. These are estimates and open items, not results.
+
 ## Use
 
 The sign-off command `signoff` (installed on the machine) is the project's
