@@ -55,8 +55,8 @@ four taps arrive within 41 ps of each other (1.514 to 1.555 ns), the port
 stages within 0.05 ns of their partitions' registers, and the core root
 0.18 ns late, over the 0.1 ns that the specification allows. Global routing
 leaves 2,475 tiles of overflow along the partitions' edges, and detailed
-routing of that database had not converged when this was written (8,447
-violations after its third round). So the top has no GDS, no sign-off run,
+routing of that database had not converged when this was written (3,886
+violations after its fourth round). So the top has no GDS, no sign-off run,
 and flat timing, the flat scan shift and the top's own checks have not run
 on final data. These are estimates and open items, not results.
 
