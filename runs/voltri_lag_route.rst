@@ -2,11 +2,13 @@ Clock tree and routing of voltri_lag
 ====================================
 
 The placed top (run record "Placement of voltri_lag") was taken through its
-clock tree, global routing and detailed routing in OpenROAD-flow-scripts with
-``make top-cts``, ``make top-grt`` and ``make top-final``, on 4 threads. The
-partitions are the abstract that ``make group-abstract
-GROUP_ABSTRACT_STAGE=4_cts`` wrote from the partition's clock tree stage.
-Their pins and size are those of the routed partition. Logs are in
+clock tree and global routing, and into detailed routing, in
+OpenROAD-flow-scripts with ``make top-cts``, ``make top-grt`` and ``make
+top-final``, on 4 threads. The tree and global routing saw the abstract that
+``make group-abstract GROUP_ABSTRACT_STAGE=4_cts`` wrote from the
+partition's clock tree stage. Before detailed routing the views were written
+again from the routed partition (``GROUP_ABSTRACT_STAGE=6_final``), with the
+same pins and size. Logs are in
 ``build/flow-top/logs``. Single-corner timing below comes from ``make
 top-corner`` (one corner, one sign-off mode, propagated clocks), which reads
 the database as sign-off does but with placement or global-route parasitics,
@@ -44,7 +46,7 @@ insertion from the partition's tree (2.186 ns at slow, 1.137 ns at fast).
 The delays are sized, legalized and sized again, and once more on
 global-route parasitics.
 
-.. list-table:: Clock arrivals at the slow corner after the tree (run of 00:18, Metal5 estimate for clock nets)
+.. list-table:: Clock arrivals at the slow corner after the tree (last tree run, Metal5 estimate for clock nets)
    :header-rows: 1
 
    * - point
@@ -65,7 +67,8 @@ global-route parasitics.
 Routing
 -------
 
-``flow/voltri_lag/route_prep.tcl`` runs before global routing. It sets the
+The first full route did not converge, and there is no routed database,
+fill, final report or GDS yet. ``flow/voltri_lag/route_prep.tcl`` runs before global routing. It sets the
 layer adjustments (0.5 on Metal2 and Metal3, 0.1 above), gives every clock
 net that clocks no register directly the range Metal5 to TopMetal1
 (``set_routing_layers -clock``), takes the tree builder's non-default
@@ -130,13 +133,13 @@ Timing
      - 2,475
      - not routed
      - 941,819
-   * - detailed route
-     - ROUTE_SETUP
-     - ROUTE_FAST
-     - ROUTE_HOLD
+   * - detailed route, stopped after 6 of 64 iterations
+     - not extracted
+     - not extracted
+     - not extracted
      - 
-     - ROUTE_DRC
-     - ROUTE_AREA
+     - 3,764
+     - 941,819 and DRT's diodes (not written)
 
 Setup at the clock tree stage is short on two kinds of path, neither of
 them the tree's. ``scan_out[3]`` and ``scan_out[11]`` come from
@@ -171,6 +174,74 @@ once more, and the second sizing read the new delay cells' nets before they
 had routes, so it took them for faster than they came out. The partition's
 own tree, read again from its routed database, has 2.239 ns of insertion
 instead of 2.186, which brings the core to 0.13 ns late.
+
+Detailed routing
+----------------
+
+``make top-final`` started detailed routing at 03:26 on the database of
+``make top-grt`` (overflow 2,475). It was stopped at 06:31, during the
+seventh iteration, because the violations had stopped falling:
+
+.. list-table:: Detailed routing, violations after each iteration
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations
+     - 28,565
+     - 10,884
+     - 8,447
+     - 3,886
+     - 3,807
+     - 3,778
+     - 3,764
+   * - minutes
+     - 30
+     - 17
+     - 14
+     - 45
+     - 36
+     - 24
+     - 11
+
+Iterations 3 to 5 ran mostly on one thread. Iteration 0 came after 5 minutes
+of pin access. At iteration 5, 3,416 of
+the 3,778 markers were shorts and 354 spacing faults (report
+``5_route_drc.rpt-5.rpt``). Two places hold nearly all of them::
+
+    markers   x (um)   y (um)   what
+    2,498     1,470 to 1,850   0 to 250   south end of the arm
+    1,175     in a partition   0 to 250   at the partitions' south corners
+       54     30 to 70         3,750      receive pins of u_group0
+
+At the south end they sit at the two corners where the arm meets the south
+channel beside ``u_group1`` and ``u_group3`` (x 1,460 and 1,840, y 30 to
+40), on every layer from Metal2 to Metal5, and the nets are the AXI4-Lite
+ports' (``axil_wdata``, ``axil_araddr``, ``axil_awaddr``, ``axil_rdata``) and
+the buffers of ``u_axil`` and ``u_regs``. The 160 south ports stand three
+Metal2 tracks apart between x 11.9 and 1,772.5 um, the south end's cells
+are placed at 58% in the first 60 um of the arm, and the rows west and
+east of the arm stop at 18.9 um, so the wires leave the port row sideways
+into tiles that the partitions' corners fill. The shorts at the receive
+pins are wires that the global router had left over the partition's edge.
+
+Not checked
+-----------
+
+No detailed route was finished, so there is no extraction, fill, final
+report, antenna check, merged GDS or layout picture, and ``make
+top-final`` has run only its first step. ``make top-clock-layers`` (the
+H-tree on Metal5 and TopMetal1 only) needs a routed database; it was seen
+to fail on the partition's own routed ``clk`` net (875.5 um below Metal5).
+The clock balance after routing is 0.18 ns off on the core, and hold and
+setup were judged on estimates only. ``make top-check`` passes on the
+placed and the globally routed database.
 
 How we got there
 ----------------
