@@ -552,7 +552,8 @@ Scan and test
 In normal operation ``test_mode`` and ``scan_en`` are 0. With ``test_mode``
 high every clock gate is open and the reset synchronizers pass the reset
 ports through. With ``scan_en`` high the chains shift one bit per cycle
-from ``scan_in[i]`` to ``scan_out[i]``.
+from ``scan_in[i]`` to ``scan_out[i]``. While ``test_mode`` is low every
+``scan_out`` bit of the top is held low.
 
 Buffer
 ------

@@ -256,6 +256,10 @@ Scan and test
 
 Full scan with ``sg13g2_sdfrbpq`` flip-flops, inserted before the power grid.
 Each partition has four chains and the top four, 20 in all, each brought to
-its own pair of scan ports. Clock gates are ``sg13g2_slgcp_1`` behind
+its own pair of scan ports. At the top each scan output passes an AND gate
+with ``test_mode``, so in normal operation the outputs are low, as the RTL
+ties them. Without the gate, a north partition's chain end would make a
+functional path of about 3.8 mm to the south edge against the port's 4 ns
+budget. Clock gates are ``sg13g2_slgcp_1`` behind
 ``voltri_clock_gate``. The SRAMs' BIST inputs are tied off and their DLY pins
 tied to 1.

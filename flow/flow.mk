@@ -66,3 +66,17 @@ group-grt: flow-home
 
 group-final: flow-home
 	$(GROUP_ORFS) finish
+
+# Slew ECO on the routed partition, in a variant of its own so that the base
+# results stay as they are. It reads the base sign-off's extraction, so that
+# run comes first.
+GROUP_BASE = $(GROUP_WORK)/results/ihp-sg13g2/voltri_group/base
+GROUP_ECO = $(GROUP_WORK)/results/ihp-sg13g2/voltri_group/eco
+GROUP_BASE_PARASITICS ?= $(VOLTRI_ROOT)/build/signoff/voltri_group/parasitics
+
+.PHONY: group-eco
+group-eco: flow-home $(GROUP_BASE)/6_final.odb
+	$(GROUP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(VOLTRI_ROOT)/flow/voltri_group/eco_slew.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_slew ECO_BASE_RESULTS=$(GROUP_BASE) ECO_PARASITICS=$(GROUP_BASE_PARASITICS)
+	cp $(GROUP_ECO)/6_1_fill.sdc $(GROUP_ECO)/6_final.sdc
+	$(GROUP_ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -8,7 +8,7 @@ TOP_CONFIG = $(TOP_ROOT)/flow/voltri_lag/config.mk
 
 # Runs repeat exactly only at a fixed thread count, so it is not taken from
 # the command line.
-TOP_THREADS := 4
+TOP_THREADS := 8
 
 TOP_ORFS = mkdir -p $(TOP_WORK) && cd $(TOP_WORK) && \
 	env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -2,6 +2,10 @@
 include = "signoff/voltri_group.limits.toml"
 design = "designs/voltri_group.json"
 
+# The kit's latch-up rules run flat on one thread and had not ended after
+# three hours on the routed partition, so every time-out is four times longer.
+patience = 4
+
 [files]
 synth = "build/flow-group/results/ihp-sg13g2/voltri_group/base/1_2_yosys.v"
 odb = "build/flow-group/results/ihp-sg13g2/voltri_group/base/6_final.odb"

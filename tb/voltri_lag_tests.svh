@@ -1084,7 +1084,9 @@
   // Cells are taken lowest first, so two rounds of long dropped frames, the
   // second above 64 held cells, return every cell through the chain walk.
   // A frame of a port with E-CID 0 takes no cell. Then 128 cells of
-  // short frames must fit, and leave in order.
+  // short frames must fit, and leave in order. The last two frames of
+  // port 0 wait in one queue with their head cells at 117 and 119, so the
+  // queue's link from cell 117 holds a cell number with bit 1 set.
   task cell_sweep();
     vl_frame list[$], held[$];
     int queue_cells_held [NUM_GROUPS][NUM_QUEUES];
@@ -1127,8 +1129,8 @@
       for (int q = 0; q < NUM_QUEUES; q++) queue_cells_held[g][q] = 0;
       for (int p = 0; p < NUM_PORTS; p++) begin
         vl_flow flow = class_flow(g, p, TC_TOP);
-        int left = NUM_CELLS / NUM_PORTS;
-        // two to four cells a frame, in random order, 32 in all
+        int left = (p == 0) ? 27 : 30;
+        // two to four cells a frame, in random order, 117 in all
         while (left > 0) begin
           int cells = (left <= 4) ? left : int'($urandom_range(2, (left == 5) ? 3 : 4));
           list.push_back(send(g, p, flow, 64 * cells - 40));
@@ -1136,6 +1138,15 @@
           left -= cells;
         end
       end
+    end
+    wait_arrived(list);
+
+    // two cells, then nine behind them
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      vl_flow flow = class_flow(g, 0, TC_TOP);
+      list.push_back(send(g, 0, flow, 64 * 2 - 40));
+      list.push_back(send(g, 0, flow, 64 * 9 - 40));
+      queue_cells_held[g][list[$].queue] += 11;
     end
     wait_arrived(list);
     run_cycles(40);

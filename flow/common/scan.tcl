@@ -196,6 +196,11 @@ proc is_buffer {inst} {
     expr {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]}
 }
 
+# The top gates each scan output with test_mode (scan_stitch.tcl).
+proc is_scan_out_gate {inst} {
+    string match scan_out_gate* [$inst getName]
+}
+
 # Follow the scan path from a net through buffers. Returns the scan flop whose
 # SCD it reaches and the output ports it reaches.
 proc scan_successor {net} {
@@ -223,7 +228,7 @@ proc scan_successor {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SCD" && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
                 lappend flops $inst
-            } elseif {[is_buffer $inst]} {
+            } elseif {[is_buffer $inst] || [is_scan_out_gate $inst]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend pending [$out getNet]

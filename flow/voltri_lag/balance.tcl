@@ -106,7 +106,9 @@ proc add_delay {root_net master} {
   lassign [$root getLocation] x y
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # The net is named apart from its cell, since SPEF readers take a name
+  # that is both for the instance.
+  set net [odb::dbNet_create $block ${root_net}_delayed$index]
   $net setSigType CLOCK
   $input disconnect
   [$cell findITerm A] connect $upstream

@@ -90,6 +90,7 @@ export POST_PDN_TCL = $(TOP_DIR)/feeds.tcl
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/guides.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(TOP_DIR)/guides_release.tcl
 export POST_RESIZE_TCL = $(TOP_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place_legalize.tcl
 export PLACE_DENSITY = 0.60

@@ -84,9 +84,13 @@ set arm_width [expr {$arm_east - $arm_west}]
 # loop through the FIFO's slot selection missed by 4 ns. Their ports and
 # FIFOs place them well enough.
 
-# South end: AXI4-Lite slave, registers and resets, over the AXI4-Lite ports
+# South end: AXI4-Lite slave, registers and resets, over the AXI4-Lite ports.
+# The band is held at a lower density than the rest of the arm because the
+# 167 south ports all leave upward through its first rows.
 set south [unit_cells {u_axil/* u_regs/* u_clock_reset/*}]
+set ::guide_density 0.42
 set height [band_height $south $arm_width]
+set ::guide_density 0.55
 guide south_end $south $arm_west [$die yMin] $arm_east [expr {[$die yMin] + $height}]
 
 # Center: the table pipeline and the frame arbiter in the strip beside the
@@ -98,3 +102,26 @@ set strip_width [expr {$arm_east - $strip_west}]
 set reach [expr {max(0, ([band_height $center $strip_width] - [$table_box getDY]) / 2)}]
 guide center $center $strip_west [expr {[$table_box yMin] - $reach}] \
   $arm_east [expr {[$table_box yMax] + $reach}]
+
+# Arm corners
+# The south channel carries the clock trunk and the repeaters of the reset
+# nets from the southwest corner, but no cell of the south end. Port and
+# repair buffers that the placer put beside the arm stood up to 60 um
+# outside it, and their wires overflowed the corners where the arm meets
+# the channel. Blockages keep the channel clear for 150 um on either side.
+# The placer adds the area of every blockage to the fixed area of every
+# region, so they are kept small. htree.tcl removes them before it places
+# the trunk buffers.
+set channel_bottom [$die yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "voltri_group"} {
+    set channel_bottom [expr {min($channel_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+set corner_width [expr {150 * $dbu}]
+foreach {x0 x1} [list [expr {$arm_west - $corner_width}] [expr {$arm_west - 1}] \
+                      [expr {$arm_east + 1}] [expr {$arm_east + $corner_width}]] {
+  odb::dbBlockage_create $block $x0 [$die yMin] $x1 $channel_bottom
+  puts [format "guides: placement blockage (%.1f %.1f) (%.1f %.1f)" [expr {$x0 / double($dbu)}] \
+    [expr {[$die yMin] / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$channel_bottom / double($dbu)}]]
+}

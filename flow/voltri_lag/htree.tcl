@@ -10,15 +10,18 @@ set die [$block getDieArea]
 set buffer_master [[ord::get_db] findMaster $::env(TOP_HTREE_BUFFER)]
 set root_master [[ord::get_db] findMaster $::env(TOP_ROOT_BUFFER)]
 
-# Placement guides
-# The guides have done their work in global placement. The legalizer keeps
-# every cell that belongs to no guide out of them, which would push the
-# tree's buffers out of the center and the south end of the arm.
+# Placement guides and blockages
+# guides_release.tcl has removed the guides' regions already, unless the
+# database comes from an older placement. The trunk buffers stand in the
+# south channel, under the arm corners' blockages, which go too.
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
+}
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
 }
 
 proc um {value} {

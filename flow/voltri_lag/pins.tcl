@@ -62,11 +62,16 @@ foreach group {0 1 2 3} {
 }
 
 # Edge rows
-# A row of ports is centred on the arm, three Metal2 tracks apart, above
-# the member egress stages at the north end and the AXI4-Lite slave at the
-# south end.
-proc place_row {names edge center} {
-  set pitch 1.44
+# A row of ports is centred on the arm, above the member egress stages at
+# the north end and the AXI4-Lite slave at the south end. The pitch is the
+# widest multiple of the Metal2 track that keeps the row 20 um inside the
+# arm's halo on either side, so the wires leave the row straight upward.
+proc place_row {names edge center width} {
+  set track 0.48
+  set pitch [expr {$track * int(($width - 40.0) / ([llength $names] - 1) / $track)}]
+  if {$pitch < 3 * $track} {
+    error "pins: [llength $names] $edge ports do not fit in $width um at three tracks"
+  }
   set die [[ord::get_db_block] getDieArea]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set y [expr {$edge eq "north" ? [$die yMax] / double($dbu) : 0}]
@@ -76,10 +81,24 @@ proc place_row {names edge center} {
       -pin_size [pin_shape Metal2 $edge] -force_to_die_boundary
     set x [expr {$x + $pitch}]
   }
+  puts [format "pins: %d %s ports %.2f um apart" [llength $names] $edge $pitch]
 }
 
-set arm_center [expr {$die_width / 2}]
-place_row [ports_matching {up0_tx_* up1_tx_* up_link_up* cr_* up2_tx_* up3_tx_*}] north $arm_center
+# The arm lies between the partition columns, less the macro halo.
+set arm_west 0
+set arm_east $die_width
+dict for {group inst} $groups {
+  set box [$inst getBBox]
+  if {[$box xMax] < [$die xMax] / 2} {
+    set arm_west [expr {max($arm_west, [$box xMax] / double($dbu))}]
+  } else {
+    set arm_east [expr {min($arm_east, [$box xMin] / double($dbu))}]
+  }
+}
+set arm_width [expr {$arm_east - $arm_west - 2 * $::env(TOP_MACRO_HALO)}]
+
+set arm_center [expr {($arm_west + $arm_east) / 2}]
+place_row [ports_matching {up0_tx_* up1_tx_* up_link_up* cr_* up2_tx_* up3_tx_*}] north $arm_center $arm_width
 
 # Scan ports of the west partitions come first and those of the east
 # partitions last, with the top's own chains beside the AXI4-Lite ports.
@@ -92,7 +111,7 @@ proc scan_ports {first last} {
 }
 set south [concat [scan_ports 0 7] [ports_matching {axil_* aclk_phase}] \
   scan_en test_mode [scan_ports 16 19] [scan_ports 8 15]]
-place_row $south south $arm_center
+place_row $south south $arm_center $arm_width
 
 # Clock and resets
 # The clock enters at the southwest corner, where the chip's clock buffer

@@ -39,6 +39,49 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# Chains of rebuffer cells
+# Setup repair at the tree stage strung 20 buf_1 rebuffers in series on a
+# side input of a member egress stage (2.1 ns, -0.49 ns at slow). Every
+# rebuffer that drives another goes, its loads moving to its input, and
+# the repair after global routing starts from the shorter path. Port nets
+# keep their buffers.
+proc is_rebuffer {inst} {
+  string match *rebuffer* [$inst getName]
+}
+set removed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![is_rebuffer $inst]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [llength [$input getBTerms]] || [llength [$output getBTerms]]} {
+    continue
+  }
+  set loads {}
+  set chained 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      if {[is_rebuffer [$iterm getInst]]} {
+        set chained 1
+      }
+    }
+  }
+  if {!$chained} {
+    continue
+  }
+  [$inst findITerm A] disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "route_prep: $removed chained rebuffers removed"
+
 # Feedthroughs around the partitions
 # A few nets join the receive registers in an outer channel to logic in
 # the arm. The partitions block Metal1 to TopMetal1, and the router left

@@ -2,9 +2,11 @@
 source [file join [file dirname [info script]] .. common scan.tcl]
 
 # Pins are placed in the floorplan, so ORFS skips this placement. The
-# stitching needs the flops' locations.
+# stitching needs the flops' locations only, so the placement stops at 20%
+# overflow. Run to the default 10% with the channel blockages, it diverged
+# near 17% (GPL-0307).
 if {![[lindex [scan_flops] 0] isPlaced]} {
-  global_placement -density [place_density_with_lb_addon] \
+  global_placement -density [place_density_with_lb_addon] -overflow 0.2 \
     -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
     -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 }
@@ -107,3 +109,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan: chain $port has [llength $order] flops, ends on [[lindex $order end] getName]"
 }
 close $record
+
+# Scan output gates
+# Every scan output, the partitions' chains too, leaves through an AND with
+# test_mode. In func the outputs then stay low, as the RTL ties them, and
+# the 3.8 mm from a north partition's chain end to the south edge is not a
+# func path against the port's 4 ns budget.
+set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set test_mode [port_net test_mode]
+for {set port 0} {$port < 20} {incr port} {
+  set bterm [$block findBTerm "scan_out\[$port\]"]
+  set chain_net [$bterm getNet]
+  if {$chain_net eq "NULL"} {
+    error "scan: scan_out\[$port\] is not connected"
+  }
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$port"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$port"]
+  $bterm disconnect
+  $bterm connect $gated_net
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $test_mode
+  [$gate findITerm X] connect $gated_net
+  set box [$bterm getBBox]
+  $gate setLocation [$box xMin] [expr {[$box yMax] + 10 * [$block getDbUnitsPerMicron]}]
+  $gate setPlacementStatus PLACED
+}
+puts "scan: 20 scan outputs gated by test_mode"
+

@@ -1,0 +1,195 @@
+# Slew ECO on the routed partition
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Base database
+set base $::env(ECO_BASE_RESULTS)
+read_db $base/6_final.odb
+read_sdc $base/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# The base sign-off's own extraction is read, so that slews match its
+# electrical check. The corners of its files start with the flow's names.
+foreach corner $::env(CORNERS) {
+    set spef [glob -nocomplain $::env(ECO_PARASITICS)/${corner}_*.spef]
+    if {[llength $spef] != 1 || [file mtime $spef] < [file mtime $base/6_final.odb]} {
+        error "eco_slew: no extraction of $base/6_final.odb at the $corner corner in $::env(ECO_PARASITICS); run the partition's sign-off first"
+    }
+    read_spef -corner $corner $spef
+}
+
+# Slew as a share of its limit, on a net's worst pin
+proc slew_share {net} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -verbose -digits 4 -net [get_nets $net]
+    set report [sta::redirect_string_end]
+    if {![regexp {max slew\s+([0-9.]+)\s+slew\s+([0-9.]+)} $report -> limit slew]} {
+        error "eco_slew: no slew check on net $net"
+    }
+    return [expr {$slew / $limit}]
+}
+
+# Stronger sizes of a cell, weakest first, without dont-use cells
+proc stronger_masters {master} {
+    if {![regexp {^(.*_)([0-9]+)$} $master -> stem drive]} {
+        return {}
+    }
+    set sizes {}
+    foreach cell [get_lib_cells */${stem}*] {
+        set name [get_name $cell]
+        if {![regexp "^${stem}(\[0-9\]+)\$" $name -> size] || $size <= $drive} {
+            continue
+        }
+        set usable 1
+        foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $name]} {
+                set usable 0
+            }
+        }
+        if {$usable} {
+            lappend sizes [list $size $name]
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 -unique $sizes] {lindex $entry 1}]
+}
+
+# SRAM inputs driven by standard cells
+set sram_nets {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && ![[[$driver getInst] getMaster] isBlock]} {
+                dict set sram_nets [$net getName] [$driver getInst]
+            }
+        }
+    }
+}
+puts "eco_slew: [dict size $sram_nets] SRAM input nets"
+
+# Size up each driver whose SRAM pin is within 20% of its slew limit, one
+# step at a time, so that every such pin ends at or under 80%. The target
+# leaves room for the rerouted wire.
+set target 0.8
+set resized {}
+set worst_first [lsort -real -decreasing -index 1 [lmap {net driver} $sram_nets {list $net [slew_share $net]}]]
+foreach entry $worst_first {
+    lassign $entry net share
+    if {$share <= $target} {
+        break
+    }
+    set inst [dict get $sram_nets $net]
+    set name [$inst getName]
+    set before [[$inst getMaster] getName]
+    foreach master [stronger_masters $before] {
+        replace_cell $name $master
+        set share [slew_share $net]
+        if {$share <= $target} {
+            break
+        }
+    }
+    if {$share > $target} {
+        error "eco_slew: $net stays at [format %.2f $share] of its slew limit with [[$inst getMaster] getName] as driver"
+    }
+    puts [format "eco_slew: %-12s %s -> %s, net %s at %.3f of its limit (was %.3f)" \
+        $name $before [[$inst getMaster] getName] $net $share [lindex $entry 1]]
+    lappend resized $inst
+}
+if {![llength $resized]} {
+    error "eco_slew: no SRAM input is within 20% of its slew limit"
+}
+
+# A larger input pin loads the net ahead, which can feed another SRAM pin
+foreach {net driver} $sram_nets {
+    if {[slew_share $net] > $target} {
+        error "eco_slew: net $net is at [format %.2f [slew_share $net]] of its slew limit after sizing"
+    }
+}
+
+# A stronger driver shortens the SRAM's write inputs, which are timed for
+# hold against its early clock. The ECO stops rather than repair hold.
+foreach inst $resized {
+    set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] 0]
+    set path [find_timing_paths -path_delay min -through $output]
+    if {$path eq ""} {
+        error "eco_slew: no hold path through [get_full_name $output]"
+    }
+    set slack [get_property $path slack]
+    puts [format "eco_slew: hold through %s %.3f ns" [get_full_name $output] $slack]
+    if {$slack < 0} {
+        error "eco_slew: the resized [$inst getName] misses hold"
+    }
+}
+report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3
+
+# Global routing as the flow set it up
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+
+# Only the resized cells may move. Every other placed cell stays LOCKED,
+# through the antenna repair as well, so that its diodes move nothing.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set places [lmap inst $resized {$inst getLocation}]
+detailed_placement
+check_placement -verbose
+foreach inst $resized place $places {
+    if {[$inst getLocation] ne $place} {
+        puts "eco_slew: [$inst getName] moved from $place to [$inst getLocation]"
+    }
+}
+
+# Every wire on a resized cell's pins is routed again
+foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Detailed routing and antenna repair
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+set round 0
+while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr round
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+if {![design_is_routed]} {
+    error "eco_slew: unrouted nets after the ECO"
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Filler and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+report_design_area
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

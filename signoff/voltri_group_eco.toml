@@ -1,0 +1,82 @@
+# voltri_group after the slew ECO on its routed database
+include = "signoff/voltri_group.limits.toml"
+design = "designs/voltri_group.json"
+
+# The kit's latch-up rules run flat on one thread and had not ended after
+# three hours on the routed partition, so every time-out is four times longer.
+patience = 4
+
+[files]
+synth = "build/flow-group/results/ihp-sg13g2/voltri_group/base/1_2_yosys.v"
+odb = "build/flow-group/results/ihp-sg13g2/voltri_group/eco/6_final.odb"
+gds = "build/flow-group/results/ihp-sg13g2/voltri_group/eco/6_final.gds"
+
+# The ECO only sizes drivers, so everything but their masters and the wires
+# of their nets must match the base database.
+[frozen]
+start = "build/flow-group/results/ihp-sg13g2/voltri_group/base/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement"]
+except = ["place26053", "place26082"]
+reason = "two of the resized buffers grew past their neighbours and were legalized one site left and one row down"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/voltri_group.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/voltri_group.sdc"]
+
+# Partition budgets: every port is registered on both sides of the boundary,
+# so each level owns its half of the 8 ns path and 55% goes to the outside.
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 55.0]
+output_pct = [0.0, 55.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# The configuration bus carries the top's 32-bit write data. Every writable
+# field of a partition register lies in bits 23 to 0 (PCP_MAP is the widest),
+# and a write to a counter clears it whatever its data (interface
+# specification, partition registers).
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+         "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no partition register field is wider than bits 23 to 0"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+# the member table of the top, which the bench builds around the partition
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# voltri_sync is in the partition's file list but has no instance in the
+# partition. Its only instance (u_sync in voltri_reset_sync, in the top's
+# vl_clock_reset) ties rst_n to 1, so no input reaches the reset arm. The top
+# level's run counts the same lines as code that a constant switches off.
+[[coverage.exclude]]
+module = "voltri_sync"
+text = ["if (!rst_n)"]
+reason = "reset arm of a synchronizer whose only instance ties rst_n to 1, and which the partition does not instantiate"
