@@ -30,21 +30,22 @@ ci:
 signoff:
 	bash scripts/signoff.sh
 
-# Hand-off views of both levels, from the final databases, the partition's
-# views and the parasitics that the sign-off runs extracted
+# Hand-off views of both levels, from the final databases (the partition's
+# after its slew ECO), the partition's views and the parasitics that the
+# sign-off runs extracted
 HANDOFF = $(BUILD)/handoff
-GROUP_FINAL = $(BUILD)/flow-group/results/ihp-sg13g2/voltri_group/base
+GROUP_FINAL = $(BUILD)/flow-group/results/ihp-sg13g2/voltri_group/eco
 TOP_FINAL = $(BUILD)/flow-top/results/ihp-sg13g2/voltri_lag/base
 
 handoff:
 	mkdir -p $(HANDOFF)/voltri_group $(HANDOFF)/voltri_lag
-	for level in voltri_group:$(GROUP_FINAL) voltri_lag:$(TOP_FINAL); do \
-		name=$${level%%:*}; results=$${level#*:}; \
+	for level in voltri_group:voltri_group_eco:$(GROUP_FINAL) voltri_lag:voltri_lag:$(TOP_FINAL); do \
+		name=$${level%%:*}; rest=$${level#*:}; run=$${rest%%:*}; results=$${rest#*:}; \
 		for view in gds v sdc; do \
 			cp $$results/6_final.$$view $(HANDOFF)/$$name/$$name.$$view || exit 1; \
 		done; \
 		for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-			cp $(BUILD)/signoff/$$name/parasitics/$$corner.spef $(HANDOFF)/$$name/$$name.$$corner.spef || exit 1; \
+			cp $(BUILD)/signoff/$$run/parasitics/$$corner.spef $(HANDOFF)/$$name/$$name.$$corner.spef || exit 1; \
 		done; \
 	done
 	cp $(BUILD)/flow-top/group/voltri_group.lef $(BUILD)/flow-top/group/voltri_group_*.lib $(HANDOFF)/voltri_group/

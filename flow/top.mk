@@ -29,7 +29,8 @@ TOP_ORFS = mkdir -p $(TOP_WORK) && cd $(TOP_WORK) && \
 # the top's tree aims at.
 GROUP_ABSTRACT = $(TOP_WORK)/group
 GROUP_ABSTRACT_STAGE ?= 3_place
-GROUP_RESULTS ?= $(TOP_ROOT)/build/flow-group/results/ihp-sg13g2/voltri_group/base
+# The partition's final database is the slew ECO's (make group-eco).
+GROUP_RESULTS ?= $(TOP_ROOT)/build/flow-group/results/ihp-sg13g2/voltri_group/eco
 GROUP_SOURCE_DB = $(GROUP_RESULTS)/$(GROUP_ABSTRACT_STAGE).odb
 GROUP_VIEWS_WORK = $(TOP_WORK)/group-views
 GROUP_VIEWS = $(GROUP_VIEWS_WORK)/results/ihp-sg13g2/voltri_group/base
@@ -90,6 +91,19 @@ top-grt: flow-home
 top-final: flow-home
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	$(TOP_ORFS) do-gds
+
+# Clock balance and hold ECO on the routed top, in a variant of its own so
+# that the base results stay as they are. It reads the top's sign-off
+# extraction, so that run comes first.
+TOP_ECO = $(TOP_WORK)/results/ihp-sg13g2/voltri_lag/eco
+TOP_BASE_PARASITICS ?= $(TOP_ROOT)/build/signoff/voltri_lag/parasitics
+
+.PHONY: top-eco
+top-eco: flow-home $(TOP_RESULTS)/6_final.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/voltri_lag/eco_clock.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_clock ECO_BASE_RESULTS=$(TOP_RESULTS) ECO_PARASITICS=$(TOP_BASE_PARASITICS)
+	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # A script in an openroad session with the flow's settings and paths
 TOP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/$(strip $(1)) RUN_LOG_NAME_STEM=$(strip $(2))

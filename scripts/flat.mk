@@ -8,7 +8,8 @@ FLAT_ROOT := $(abspath $(dir $(FLAT_MAKEFILE))/..)
 # maximum RC, fast with minimum RC. The flow's 6_final.v does not serve,
 # since it lacks the antenna diodes that the SPEF names.
 FLAT_TOP_SIGNOFF ?= $(FLAT_ROOT)/build/signoff/voltri_lag
-FLAT_GROUP_SIGNOFF ?= $(FLAT_ROOT)/build/signoff/voltri_group
+# The partition stands as its slew ECO left it.
+FLAT_GROUP_SIGNOFF ?= $(FLAT_ROOT)/build/signoff/voltri_group_eco
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
 FLAT_GROUP_NETLIST ?= $(FLAT_GROUP_SIGNOFF)/layout/final.v
 FLAT_SDC = $(FLAT_ROOT)/constraints/voltri_lag.sdc

@@ -29,13 +29,20 @@ verdict() {
     tail -n 1 "$out/$1.log" | tee -a "$summary"
 }
 
-# Partition
+# Partition, then its slew ECO, which reads the first run's extraction
 step group-final make group-final
 step group-signoff signoff run signoff/voltri_group.toml
 verdict group-signoff
+step group-eco make group-eco
+step group-eco-signoff signoff run signoff/voltri_group_eco.toml
+verdict group-eco-signoff
 
-# Top, with the partition's views from its final database
+# Top, with the partition's views from its ECO database. Each top stage
+# restarts from the one before it.
 step group-abstract make group-abstract GROUP_ABSTRACT_STAGE=6_final
+step top-place make top-place
+step top-cts make top-cts
+step top-grt make top-grt
 step top-final make top-final
 step top-signoff signoff run signoff/voltri_lag.toml
 verdict top-signoff

@@ -2,6 +2,11 @@
 include = "signoff/voltri_lag.limits.toml"
 design = "designs/voltri_lag.json"
 
+# The flat top holds four partitions' layouts, and the kit's latch-up rules
+# alone ran over three hours on one partition, so every time-out is eight
+# times longer.
+patience = 8
+
 [vars]
 views = "build/flow-top/group"
 
@@ -28,7 +33,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "voltri_group"
 # The partition's views as flow/top.mk writes them, one corner a session
 lef = "$views/voltri_group.lef"
-gds = "build/flow-group/results/ihp-sg13g2/voltri_group/base/6_final.gds"
+gds = "build/flow-group/results/ihp-sg13g2/voltri_group/eco/6_final.gds"
 lib = { slow = "$views/voltri_group_slow.lib", typical = "$views/voltri_group_typ.lib", fast = "$views/voltri_group_fast.lib" }
 
 [[inserted]]

@@ -26,8 +26,8 @@ export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 
-# The routed partition's layout is merged into the top's GDS.
-GROUP_GDS ?= $(TOP_ROOT)/build/flow-group/results/ihp-sg13g2/voltri_group/base/6_final.gds
+# The routed partition's layout, after its slew ECO, is merged into the top's GDS.
+GROUP_GDS ?= $(TOP_ROOT)/build/flow-group/results/ihp-sg13g2/voltri_group/eco/6_final.gds
 export ADDITIONAL_GDS += $(GROUP_GDS)
 
 # Without views (the netlist for CI), a copy of the partition's port list
