@@ -15,6 +15,8 @@ BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
 FLOP = re.compile(r"^sg13g2_s?df")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+# The top gates each scan output with test_mode, which the bench holds at 1.
+SCAN_OUT_GATE = re.compile(r"^scan_out_gate_\d+$")
 
 
 class NetlistError(Exception):
@@ -238,9 +240,10 @@ def read(path):
     return Parser(tokenize(text)).modules()
 
 
-# Scan path successors of a net, through buffers and inverters: the scan
-# flops whose SCD it reaches, the pins of hierarchical instances and the
-# output ports, each with the number of inversions on the way.
+# Scan path successors of a net, through buffers, inverters and the scan
+# output gates: the scan flops whose SCD it reaches, the pins of
+# hierarchical instances and the output ports, each with the number of
+# inversions on the way.
 def successors(module, net, port_names, block_pins):
     found = []
     pending = [(module.find(net), 0)]
@@ -259,6 +262,8 @@ def successors(module, net, port_names, block_pins):
             elif (inst.cell, pin.split("[")[0]) in block_pins:
                 found.append(("block", (inst, pin), inversions))
             elif pin == "A" and BUFFER.match(inst.cell) and "X" in inst.pins:
+                pending.append((module.find(inst.pins["X"]), inversions))
+            elif pin == "A" and SCAN_OUT_GATE.match(inst.name) and "X" in inst.pins:
                 pending.append((module.find(inst.pins["X"]), inversions))
             elif pin == "A" and INVERTER.match(inst.cell) and "Y" in inst.pins:
                 pending.append((module.find(inst.pins["Y"]), inversions + 1))
