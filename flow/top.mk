@@ -101,7 +101,8 @@ TOP_BASE_PARASITICS ?= $(TOP_ROOT)/build/signoff/voltri_lag/parasitics
 .PHONY: top-eco
 top-eco: flow-home $(TOP_RESULTS)/6_final.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/voltri_lag/eco_clock.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco_clock ECO_BASE_RESULTS=$(TOP_RESULTS) ECO_PARASITICS=$(TOP_BASE_PARASITICS)
+		RUN_LOG_NAME_STEM=6_0_eco_clock ECO_BASE_RESULTS=$(TOP_RESULTS) ECO_BASE_REPORTS=$(TOP_REPORTS) \
+		ECO_PARASITICS=$(TOP_BASE_PARASITICS)
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
@@ -130,6 +131,14 @@ top-corner:
 # Layers of the H-tree's routed wires
 top-clock-layers:
 	$(call TOP_RUN, flow/voltri_lag/check_clock_layers.tcl, check_clock_layers) CHECK_STAGE=$(CHECK_STAGE)
+
+# Picture of a routed stage with its clock wiring (make top-routed-image
+# IMAGE_VARIANT=eco)
+IMAGE_VARIANT ?= base
+top-routed-image:
+	$(call TOP_RUN, flow/voltri_lag/save_routed_image.tcl, routed_image) \
+		IMAGE_DB=$(TOP_WORK)/results/ihp-sg13g2/voltri_lag/$(IMAGE_VARIANT)/6_final.odb \
+		IMAGE=$(TOP_ROOT)/runs/voltri_lag_routed.png
 
 top-image:
 	$(call TOP_RUN, flow/common/save_image.tcl, image) \

@@ -54,3 +54,10 @@ scheme = "synchroniser"
 from = ["rst_n", "rst_axil_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, asserted and released through voltri_reset_sync"
+
+# The slave answers OKAY (0) or SLVERR (2) and never EXOKAY or DECERR, so
+# bit 0 of each response is 0 (interface specification, AXI4-Lite).
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY or SLVERR only, both with bit 0 low"

@@ -142,7 +142,7 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_repair.tcl
 # over 15 minutes in its first round, even with no overflow iterations.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/supplies.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/route_detail.tcl
 # Each round of antenna repair after detailed routing reruns the router's
 # first passes, so two rounds at most.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

@@ -1,10 +1,11 @@
-# Clock balance and hold ECO on the routed top
+# Clock balance and timing ECO on the routed top
 #
 # The delays ahead of the top's roots were last sized on global-route
 # parasitics, and the final routes moved the roots' registers away from the
 # partitions' mean register arrival. Here they are sized again on the
-# sign-off command's own extraction of the routed top, hold is repaired on
-# the same parasitics, and only the touched nets are routed again.
+# sign-off command's own extraction of the routed top, slew, capacitance,
+# setup and hold are repaired on the same parasitics, and only the touched
+# nets are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -58,15 +59,40 @@ global_route -start_incremental
 
 # Clock balance
 # The clock gates' root stays as it is: a change on the source path of the
-# generated axil_clk crashes OpenSTA (see route_repair.tcl).
-drop_generated_clocks
+# generated axil_clk crashes OpenSTA (see route_repair.tcl). The generated
+# clocks stay too, since the SDC's input delays refer to the clock tree and
+# OpenSTA stops (signal 11) on them once the generated clocks are removed.
 set targets [clock_targets]
 dict unset targets clk_gates
 balance_roots $targets
 read_flow_sdc
 
-# Hold, with scan_en and test_mode free, so that shift paths are repaired
-# too. Setup is not touched.
+# Slew, capacitance and timing on the extraction
+# The base run missed slew at the member table's address pins (0.746 ns
+# against 0.595 ns), capacitance at one egress flop and one table output,
+# setup by 0.25 ns in the member egress stages and hold by 0.10 ns at the
+# fast corner. Setup is repaired with scan_en and test_mode at 0, as in
+# func, and hold with both free, so that shift paths are repaired too.
+# The margins are the partition flow's: 20% inside the limits, since the
+# extraction of a rerouted net comes out longer than its estimate.
+# The partition pins' antenna diodes are do-not-touch, and repair_design
+# stopped on the first net where it would buffer ahead of one (RSZ-3006).
+# They are released for the repair and marked again.
+set diodes {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+    $inst setDoNotTouch 0
+    lappend diodes $inst
+  }
+}
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+foreach inst $diodes {
+  $inst setDoNotTouch 1
+}
+set test_ports [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_ports
+repair_timing -setup -setup_margin 0.05 -verbose
+unset_case_analysis $test_ports
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Only new and resized cells may move
@@ -112,6 +138,33 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
+
+# H-tree nets and the router's last faults
+# Antenna repair in the routing stage routed some H-tree nets again without
+# the clock nets' layer range, down to Metal3 and Metal4 for up to 1.3 mm
+# (make top-clock-layers). Three shorts of an edge branch with a partition
+# were left as well. These nets are routed again too, under the range.
+set again {}
+foreach inst [$block getInsts] {
+  if {[string match htree_* [$inst getName]]} {
+    lappend again [[$inst findITerm X] getNet]
+  }
+}
+lappend again [[$block findBTerm clk] getNet]
+set report [open $::env(ECO_BASE_REPORTS)/5_route_drc.rpt]
+foreach {all name} [regexp -all -inline {net:(\S+)} [read $report]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend again $net
+  }
+}
+close $report
+foreach net [lsort -unique $again] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
 puts "eco_clock: $rerouted nets to route again"
 global_route -end_incremental -allow_congestion -congestion_iterations 0 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
@@ -139,6 +192,28 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 source [file join [file dirname [info script]] supplies.tcl]
 report_design_area
+
+# Scan output nets
+# A partition's chain net kept the name of the scan output that it fed in the
+# RTL, while the port itself hangs on a net of another name behind the scan
+# output gate, so the written netlist joined chain and port by name
+# (structure: loops and two drivers on scan_out[0] to [15]). The names move,
+# and no wire changes. This comes last, since OpenSTA does not follow a
+# renamed net (signal 11 in its arrival search).
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set namesake [$block findNet [$bterm getName]]
+  if {$namesake eq "NULL" || $namesake eq $port_net} {
+    continue
+  }
+  regexp {\[(\d+)\]} [$bterm getName] -> index
+  $namesake rename "scan_chain_end_$index"
+  $port_net rename [$bterm getName]
+  puts "eco_clock: [$bterm getName] names its port's net again"
+}
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -11,6 +11,7 @@ proc draw_clock {} {
   foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
     gui::set_display_controls "Layers/$layer" visible true
   }
+  gui::set_display_controls "Shape Types/Routing/*" visible true
   gui::set_display_controls "Nets/Clock" visible true
   gui::set_display_controls "Nets/Signal" visible false
   gui::set_display_controls "Nets/Power" visible false

@@ -123,8 +123,13 @@ for {set port 0} {$port < 20} {incr port} {
   if {$chain_net eq "NULL"} {
     error "scan: scan_out\[$port\] is not connected"
   }
+  # The port's name goes with the port. A partition's chain net carries it
+  # from the RTL, and a netlist writer would join the two nets by it.
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$port"]
-  set gated_net [odb::dbNet_create $block "scan_out_gated_$port"]
+  if {[$chain_net getName] eq [$bterm getName]} {
+    $chain_net rename "scan_chain_end_$port"
+  }
+  set gated_net [odb::dbNet_create $block [$bterm getName]]
   $bterm disconnect
   $bterm connect $gated_net
   [$gate findITerm A] connect $chain_net

@@ -1,0 +1,12 @@
+# Ahead of detailed routing
+# Antenna repair in this stage routes the touched nets again through the
+# global router, which otherwise takes the stock layers and capacities here.
+# In the first full route it took H-tree nets down to Metal3 and Metal4 for
+# up to 1.3 mm, so the settings of route_prep.tcl are repeated.
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
+set_routing_layers -clock Metal5-TopMetal1
+
+source [file join [file dirname [info script]] supplies.tcl]

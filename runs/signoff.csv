@@ -1,0 +1,18 @@
+name,figure,value
+voltri_group,bench_cycles,6135
+voltri_group,bench_failover_return_cycles,2230
+voltri_group,bench_ingress_accept_pct,100
+voltri_group,bench_stall_words_per_cycle_pct,100
+voltri_group,bench_uplink_words_per_cycle_pct,100
+voltri_group,cell_area_um2,1.27274e+06
+voltri_group,core_area_um2,3.53612e+06
+voltri_group,die_area_um2,3.58163e+06
+voltri_group,excepted_endpoints,0
+voltri_group,exceptions,2
+voltri_group,hold_slack_ns,0.004278
+voltri_group,period_ns,8
+voltri_group,power_mw,51.2867
+voltri_group,setup_slack_ns,0.648713
+voltri_group,synth_cells,108340
+voltri_group,timed_endpoints,47532
+voltri_group,wire_length_um,3.75877e+06
