@@ -100,3 +100,36 @@ count of violations left; the kit's DRC deck is in the sign-off run.
      - 0
      - 53.0% utilization
      - Clock tree and routing of voltri_group, final run
+   * - group eco
+     - voltri_group
+     - 5d366e2
+     - GDS, sign-off run of timing, electrical, frozen, routing, antenna, placement
+     - +0.651 (sign-off)
+     - 0
+     - +0.005 (sign-off, fast)
+     - 0
+     - 0
+     - 53.0% utilization
+     - Slew ECO of voltri_group
+   * - top route 1
+     - voltri_lag
+     - 5d366e2
+     - detailed route, stopped
+     - -0.11 (global route estimate)
+     - -0.11
+     - +0.04 (estimate, fast)
+     - 2,475
+     - 3,764
+     - 941,819 um2 of cells
+     - Clock tree and routing of voltri_lag
+   * - top route 2
+     - voltri_lag
+     - 5d366e2
+     - GDS, sign-off run without DRC
+     - -0.247 (sign-off)
+     - -3.05
+     - -0.096 (sign-off, fast)
+     - 1,212
+     - 3
+     - 944,530 um2 of cells
+     - Routing of voltri_lag, second run

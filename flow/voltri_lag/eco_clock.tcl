@@ -100,8 +100,10 @@ set moving {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  # A removed delay's name can come back on a new cell, so the place counts
+  # as well as the name and the master.
   if {[dict exists $places_before $name] &&
-      [lindex [dict get $places_before $name] 1] eq [[$inst getMaster] getName]} {
+      [dict get $places_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
