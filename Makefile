@@ -31,15 +31,15 @@ signoff:
 	bash scripts/signoff.sh
 
 # Hand-off views of both levels, from the final databases (the partition's
-# after its slew ECO), the partition's views and the parasitics that the
+# after its slew ECO, the top's after its clock and hold ECO), the partition's views and the parasitics that the
 # sign-off runs extracted
 HANDOFF = $(BUILD)/handoff
 GROUP_FINAL = $(BUILD)/flow-group/results/ihp-sg13g2/voltri_group/eco
-TOP_FINAL = $(BUILD)/flow-top/results/ihp-sg13g2/voltri_lag/base
+TOP_FINAL = $(BUILD)/flow-top/results/ihp-sg13g2/voltri_lag/eco
 
 handoff:
 	mkdir -p $(HANDOFF)/voltri_group $(HANDOFF)/voltri_lag
-	for level in voltri_group:voltri_group_eco:$(GROUP_FINAL) voltri_lag:voltri_lag:$(TOP_FINAL); do \
+	for level in voltri_group:voltri_group_eco:$(GROUP_FINAL) voltri_lag:voltri_lag_eco:$(TOP_FINAL); do \
 		name=$${level%%:*}; rest=$${level#*:}; run=$${rest%%:*}; results=$${rest#*:}; \
 		for view in gds v sdc; do \
 			cp $$results/6_final.$$view $(HANDOFF)/$$name/$$name.$$view || exit 1; \

@@ -34,10 +34,27 @@ sessions run side by side on one thread each.
      - ``*_fast_1p32V_m55C``
      - ``fast_1p32V_m40C.spef``, minimum RC
 
+The standard cells are the flow's platform copy
+(``$FLOW_HOME/platforms/ihp-sg13g2/lib``), which the flow and the sign-off
+command read, and the SRAMs the kit's. Up to the run on the base routed
+top the script read the kit's own standard-cell files, a later revision
+whose pins have minimum and maximum capacitances. OpenSTA loads early
+paths with the first and late paths with the second, and on a clock that
+splits at a partition's clock pin that left 34 ps more skew than sign-off
+sees, which CRPR cannot take back. One scan path inside ``u_group0`` read
+-0.027 ns flat against +0.015 ns in the partition's own sign-off run; with
+the platform's files, in a session on the base run's inputs, it read
++0.008 ns, none of the 45 partition endpoints of that run's func fast hold
+misses failed, and the top's fell from 289 to 136. The remaining 7 ps between the
+two runs is the slower edge that the H-tree's stub gives the partition's
+first clock buffers (0.12 to 0.15 ns at fast, against 0.06 to 0.07 ns
+behind the partition SDC's driving cell).
+
 Netlist and SPEF come from the same ``signoff run`` folder of each level,
 ``OUT/layout/final.v`` and ``OUT/parasitics/CORNER.spef``. The make variables
 ``FLAT_GROUP_SIGNOFF`` and ``FLAT_TOP_SIGNOFF`` name the two folders
-(``build/signoff/voltri_group`` and ``build/signoff/voltri_lag`` by default).
+(``build/signoff/voltri_group_eco`` and ``build/signoff/voltri_lag_eco`` by
+default, the ECO databases).
 The flow's ``6_final.v`` does not serve, because ORFS leaves the antenna
 diodes out of it and the extraction names them. On the partition it gave 908
 ``read_spef`` warnings and 17 partly annotated drivers, against none with the

@@ -3,11 +3,11 @@
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 # Inputs
-# The partition stands as its slew ECO left it.
+# Each level stands as its ECO left it.
 CHECKS_GROUP_DB ?= $(CHECKS_ROOT)/build/flow-group/results/ihp-sg13g2/voltri_group/eco/6_final.odb
-CHECKS_TOP_DB ?= $(CHECKS_ROOT)/build/flow-top/results/ihp-sg13g2/voltri_lag/base/6_final.odb
+CHECKS_TOP_DB ?= $(CHECKS_ROOT)/build/flow-top/results/ihp-sg13g2/voltri_lag/eco/6_final.odb
 CHECKS_GROUP_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/voltri_group_eco
-CHECKS_TOP_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/voltri_lag
+CHECKS_TOP_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/voltri_lag_eco
 CHECKS_TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 # Limits of the specification

@@ -7,8 +7,8 @@ FLAT_ROOT := $(abspath $(dir $(FLAT_MAKEFILE))/..)
 # database (OUT/layout/final.v, OUT/parasitics/CORNER.spef): slow with
 # maximum RC, fast with minimum RC. The flow's 6_final.v does not serve,
 # since it lacks the antenna diodes that the SPEF names.
-FLAT_TOP_SIGNOFF ?= $(FLAT_ROOT)/build/signoff/voltri_lag
-# The partition stands as its slew ECO left it.
+# Each level stands as its ECO left it.
+FLAT_TOP_SIGNOFF ?= $(FLAT_ROOT)/build/signoff/voltri_lag_eco
 FLAT_GROUP_SIGNOFF ?= $(FLAT_ROOT)/build/signoff/voltri_group_eco
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
 FLAT_GROUP_NETLIST ?= $(FLAT_GROUP_SIGNOFF)/layout/final.v

@@ -41,6 +41,12 @@ proc note {line} {
 }
 
 # Libraries
+# The standard cells come from the flow's platform, as in the flow and the
+# sign-off runs. The kit's own copy is a later revision with min and max
+# pin capacitances, which put 34 ps more skew on clock branches that split
+# at a partition's clock pin, so hold read 0.035 ns worse than sign-off's
+# inside the partitions.
+set cell_libraries $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 switch $corner {
     slow {
@@ -55,7 +61,7 @@ switch $corner {
         fail "unknown corner $corner"
     }
 }
-set liberty_files [list $libraries/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+set liberty_files [list $cell_libraries/sg13g2_stdcell_$cell_corner.lib]
 foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
     lappend liberty_files $libraries/sg13g2_sram/lib/${sram}_$sram_corner.lib
 }

@@ -46,6 +46,9 @@ step top-grt make top-grt
 step top-final make top-final
 step top-signoff signoff run signoff/voltri_lag.toml
 verdict top-signoff
+step top-eco make top-eco
+step top-eco-signoff signoff run signoff/voltri_lag_eco.toml
+verdict top-eco-signoff
 
 # Own checks
 step flat-timing make flat-timing

@@ -6,6 +6,13 @@ design = "designs/voltri_group.json"
 # three hours on the routed partition, so every time-out is four times longer.
 patience = 4
 
+# The base database passed the kit's extra rules (latch-up among them) in its
+# whole run, which took 4.4 hours. The ECO changes six drivers' masters and
+# no tap or well, so its runs check the main rules only, as a release of
+# over 10,000 cells does.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/flow-group/results/ihp-sg13g2/voltri_group/base/1_2_yosys.v"
 odb = "build/flow-group/results/ihp-sg13g2/voltri_group/eco/6_final.odb"

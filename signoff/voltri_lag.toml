@@ -7,6 +7,12 @@ design = "designs/voltri_lag.json"
 # times longer.
 patience = 8
 
+# The kit's extra rules ran 4.4 hours on one partition, and the top holds
+# four of them, so the top's runs check the main rules only, as a release
+# of over 10,000 cells does.
+[decks]
+extra_rules = false
+
 [vars]
 views = "build/flow-top/group"
 

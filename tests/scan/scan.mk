@@ -5,7 +5,7 @@ SCAN_DIR = $(SCAN_ROOT)/tests/scan
 SCAN_BUILD ?= $(SCAN_ROOT)/build/scan
 # The partition stands as its slew ECO left it.
 SCAN_GROUP_NETLIST ?= $(SCAN_ROOT)/build/flow-group/results/ihp-sg13g2/voltri_group/eco/6_final.v
-SCAN_TOP_NETLIST ?= $(SCAN_ROOT)/build/flow-top/results/ihp-sg13g2/voltri_lag/base/6_final.v
+SCAN_TOP_NETLIST ?= $(SCAN_ROOT)/build/flow-top/results/ihp-sg13g2/voltri_lag/eco/6_final.v
 SCAN_FAULT ?= skip
 SCAN_FAULT_CHAIN ?= 1
 SCAN_PYTHON = PYTHONDONTWRITEBYTECODE=1 python3
