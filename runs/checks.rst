@@ -271,11 +271,28 @@ Each check was run once on an input that it must reject:
      - ``--db`` naming no file
      - ``FAIL: no database /nope.odb``
 
+Results on the ECO databases
+----------------------------
+
+``make checks`` on the partition's and the top's ECO databases and their
+sign-off runs (``build/signoff/voltri_group_eco``,
+``build/signoff/voltri_lag_eco``)::
+
+    FAIL: utilization 53.0%, limit 52%, 1.03 points above
+    PASS: widest plain channel 39.90 um, limit 40 um
+    PASS: hold buffers 1.01% of the cell area, limit 10%
+    PASS: hold buffers 0.83% of the cell area, limit 10%
+    PASS: /work/main/build/signoff/voltri_group_eco: worst ratio 0.2196, limit 1, cut layers per cut, 55 s
+    PASS: /work/main/build/signoff/voltri_lag_eco: worst ratio 0.2638, limit 1, cut layers per cut, 45 s
+
+The top has 480 hold buffers (7,838 um2). Its outer channels are 30 um on
+the west and east and 31.08 um on the north and south, and the middle
+channels 39.90 um. The top's worst current density is a Metal1 cell pin at
+0.26 of its limit.
+
 Not checked
 -----------
 
-The channel and hold-buffer figures of the top wait for its final
-database. The top's current density waits for its sign-off run, and until
-then ``make check-current-density`` fails. The partition's TopMetal1 is not
-judged in a useful way (see above), and the solver's currents rest on the
-sign-off run's power figures, so they are as good as its activity.
+The partition's TopMetal1 is not judged in a useful way (see above), and
+the solver's currents rest on the sign-off run's power figures, so they are
+as good as its activity.

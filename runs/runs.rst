@@ -103,7 +103,7 @@ count of violations left; the kit's DRC deck is in the sign-off run.
    * - group eco
      - voltri_group
      - 5d366e2
-     - GDS, sign-off run of timing, electrical, frozen, routing, antenna, placement
+     - GDS, whole sign-off run (OPEN, mutants only; DRC with the kit's main rules)
      - +0.651 (sign-off)
      - 0
      - +0.005 (sign-off, fast)
@@ -133,3 +133,14 @@ count of violations left; the kit's DRC deck is in the sign-off run.
      - 3
      - 944,530 um2 of cells
      - Routing of voltri_lag, second run
+   * - top eco 1
+     - voltri_lag
+     - 5d366e2
+     - GDS, sign-off run without DRC, LVS and levels
+     - +0.032 (sign-off)
+     - 0
+     - -0.079 (sign-off, shift, slow)
+     - 
+     - 0
+     - 946,150 um2 of cells
+     - Clock balance and hold ECO of voltri_lag, round 1

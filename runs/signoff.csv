@@ -16,3 +16,20 @@ voltri_group,setup_slack_ns,0.648713
 voltri_group,synth_cells,108340
 voltri_group,timed_endpoints,47532
 voltri_group,wire_length_um,3.75877e+06
+voltri_group_eco,bench_cycles,6135
+voltri_group_eco,bench_failover_return_cycles,2230
+voltri_group_eco,bench_ingress_accept_pct,100
+voltri_group_eco,bench_stall_words_per_cycle_pct,100
+voltri_group_eco,bench_uplink_words_per_cycle_pct,100
+voltri_group_eco,cell_area_um2,1.27278e+06
+voltri_group_eco,core_area_um2,3.53612e+06
+voltri_group_eco,die_area_um2,3.58163e+06
+voltri_group_eco,excepted_endpoints,0
+voltri_group_eco,exceptions,2
+voltri_group_eco,hold_slack_ns,0.004748
+voltri_group_eco,period_ns,8
+voltri_group_eco,power_mw,51.2897
+voltri_group_eco,setup_slack_ns,0.650807
+voltri_group_eco,synth_cells,108340
+voltri_group_eco,timed_endpoints,47532
+voltri_group_eco,wire_length_um,3.75887e+06

@@ -7,6 +7,12 @@ design = "designs/voltri_lag.json"
 # times longer.
 patience = 8
 
+# The kit's extra rules ran 4.4 hours on one partition, and the top holds
+# four of them, so the top's runs check the main rules only, as a release
+# of over 10,000 cells does.
+[decks]
+extra_rules = false
+
 [vars]
 views = "build/flow-top/group"
 
@@ -21,6 +27,8 @@ gds = "build/flow-top/results/ihp-sg13g2/voltri_lag/eco/6_final.gds"
 [frozen]
 start = "build/flow-top/results/ihp-sg13g2/voltri_lag/base/6_final.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
+except = ["scan_out*"]
+reason = "the base database named each partition's scan chain net after the top's scan output that it fed in the RTL, and the ECO gives those names back to the ports' nets behind the scan output gates"
 
 [[mode]]
 name = "func"
