@@ -9,7 +9,7 @@ fails, and ``build/signoff-all/summary.txt`` lists every step with its time
 and result.
 
 It has not yet been run end to end from a clean checkout. Its steps were
-run one by one on the working tree, with these times on 4 flow threads:
+run one by one on the working tree, with these times:
 
 .. list-table::
    :header-rows: 1
@@ -17,28 +17,40 @@ run one by one on the working tree, with these times on 4 flow threads:
    * - step
      - time
      - result
-   * - ``make group-final`` (partition, synthesis to GDS)
+   * - ``make group-final`` (partition, synthesis to GDS, 4 threads)
      - 113 min
      - GDS, router clean
-   * - ``signoff run signoff/voltri_group.toml -j 6``
-     - over 2 h, DRC still running
-     - every check that ended passed but ``electrical`` (one slew) and
-       ``mutants`` (open); see ``runs/signoff/voltri_group.txt``
-   * - ``make scan-sim-group``
-     - 13 min
-     - pass, 4 chains
-   * - ``make check-utilization``, ``check-hold-buffers``,
-       ``check-current-density`` on the partition
-     - under 2 min each
-     - 53.0% (fail), 1.01% (pass), 0.22 of the limit (pass)
-   * - ``make group-abstract``, ``make top-final``
-     - top stopped in detailed routing
-     - no top GDS
-   * - top sign-off, ``make flat-timing``, ``make scan-sim-top``,
-       ``make handoff``
-     - not run
-     - need the routed top
+   * - ``signoff run signoff/voltri_group.toml -j 4``
+     - 4.4 h, most of it the kit's extra DRC rules on one thread
+     - OPEN but for ``record`` (runs/signoff/voltri_group.txt)
+   * - ``make group-eco``, ``signoff run signoff/voltri_group_eco.toml -j 4``
+     - 43 min for the sign-off run, main DRC rules
+     - OPEN, mutants only (runs/signoff/voltri_group_eco.txt)
+   * - ``make group-abstract``, ``make top-place`` to ``make top-final``
+       (8 threads)
+     - about 2 h, of which detailed routing 67 min
+     - GDS
+   * - ``signoff run signoff/voltri_lag.toml -j 5``, every check but DRC
+     - 38 min
+     - FAIL (runs/signoff/voltri_lag.txt)
+   * - ``make top-eco``, ``signoff run signoff/voltri_lag_eco.toml -j 5``
+       without DRC
+     - 12 min for the sign-off run, and 39 min for frozen, lvs and levels (``-j 4``)
+     - FAIL (runs/signoff/voltri_lag_eco.txt)
+   * - the top ECO's DRC, main rules, ``-j 3``
+     - over 4 h, not ended
+     - not judged
+   * - ``make flat-timing``
+     - 8 min, four sessions side by side
+     - FAIL (runs/flat/eco)
+   * - ``make scan-sim-top``
+     - 59 min, one thread
+     - pass, 20 chains
+   * - ``make checks``
+     - 6 min
+     - utilization fails (53.0%), channels, hold buffers and current density
+       pass
 
-A whole run therefore takes at least the partition's 113 minutes and its
-sign-off of over two hours, and then the top's flow, whose detailed routing
-alone was still running after 75 minutes.
+A whole run from a clean checkout therefore takes about 11 hours before the
+top's DRC, which alone ran past 4 hours, so it has not fitted in one
+working session.

@@ -122,11 +122,27 @@ the copy must fail too. Both faults were run on the placed partition netlist.
 
 The other three chains pass in both runs.
 
+Final netlists
+--------------
+
+``make scan-sim-top`` on the ECO netlists of both levels
+(``build/flow-top/results/ihp-sg13g2/voltri_lag/eco/6_final.v`` and the
+partition's ``eco/6_final.v``) passes. The trace finds 7,916 of 7,916 top
+flip-flops and 48,176 of 48,176 in the flat design on a chain, every
+partition chain holding 2,516 or 2,517 and every top chain 1,979::
+
+    SCAN chain 15   2517 flops  u_group3/3  pass, 2581 bits checked
+    SCAN chain 16   1979 flops  top:1979  pass, 2581 bits checked
+    SCAN PASS: 20 chains, 5098 cycles
+
+It took 59 min with compilation, on one thread, while other runs shared the
+machine. The chain trace passes the scan output gates that the top adds
+behind each chain end.
+
 What is not covered
 -------------------
 
 The simulation has no delays, so hold on the scan paths is left to static
 timing in the shift mode. Capture with ``scan_en`` low is not simulated. The
-flat design has not been run on final netlists, and the broken chain was
-planted in the placed partition only. Both must be repeated on the final
-netlists before sign-off.
+broken chain was planted in the placed partition only; the fault runs were
+not repeated on the final netlists.
