@@ -64,7 +64,7 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
 # Budget of the ports that match patterns, as a fraction of the period, both ways
-proc port_budget {arrival budget patterns} {
+proc port_budget {arrival budget patterns {minimum 0}} {
     set data "direction == input && name != clk && name != rst_n && name != rst_axil_n"
     set inputs [get_ports -quiet -filter $data $patterns]
     set outputs [get_ports -quiet -filter "direction == output" $patterns]
@@ -73,7 +73,7 @@ proc port_budget {arrival budget patterns} {
     }
     if {[llength $inputs]} {
         set_input_delay {*}$arrival -max $budget $inputs
-        set_input_delay {*}$arrival -min 0 $inputs
+        set_input_delay {*}$arrival -min $minimum $inputs
     }
     if {[llength $outputs]} {
         set_output_delay {*}$arrival -max $budget $outputs
@@ -88,7 +88,16 @@ if {$mode eq "shift"} {
     port_budget $core_clock [expr {0.45 * $period}] ag*_rx_*
     port_budget $core_clock [expr {0.50 * $period}] cr_*
     port_budget $core_clock [expr {0.50 * $period}] up*
-    port_budget [at_mean_arrival axil_clk] [expr {0.55 * 16.0}] axil_*
+    # In shift the AXI4-Lite registers run on clk through the open gate, and
+    # their inputs count from the core registers' mean arrival, which is
+    # earlier than theirs. The flow times func alone, so its hold repair
+    # takes the inputs that much earlier, at the slow corner, where the gap
+    # is widest.
+    set axil_minimum 0
+    if {$mode eq "flow"} {
+        set axil_minimum [expr {min(0.0, [mean_clock_arrival clk slow] - [mean_clock_arrival axil_clk slow])}]
+    }
+    port_budget [at_mean_arrival axil_clk] [expr {0.55 * 16.0}] axil_* $axil_minimum
     port_budget $core_clock [expr {0.50 * $period}] {aclk_phase scan_en test_mode scan_in scan_out}
 }
 

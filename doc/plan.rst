@@ -218,6 +218,19 @@ arrive within 0.1 ns of the partitions' mean register arrival. A shallow
 local tree would clock the top 0.6 to 0.9 ns early, which breaks the 0.8 ns
 skew limit and hold at the partition inputs.
 
+Each tap is driven by a buffer of its own about 16 um outside the
+partition edge. The global router treats a clock net that reaches a
+register as a leaf and keeps it off the clock layers, and a partition's
+clock pin counts as one, so the stubs would otherwise fall to Metal2 and
+Metal3. The vertical legs stand on TopMetal1 tracks that leave room for a
+wire beside the supply straps. The two straps of a TopMetal1 pair are
+4.8 um apart, which holds no wire with its spacing on both sides, and the
+global router's tiles (7.2 um) that hold no legal track get no TopMetal1
+capacity. The partitions' mean register arrival, which the top's delays aim
+at, comes from the routed partition's sign-off extraction at the slow
+corner. Its placement estimate takes clock wires at the platform's clock
+resistance and read about 0.1 ns late.
+
 ``axil_clk`` is ``clk`` through a ``voltri_clock_gate`` whose enable toggles
 every cycle. The divider flip-flop is reset by the AXI reset, and both reset
 synchronizers run on ``clk``. Both resets are asserted and released in step

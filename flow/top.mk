@@ -26,8 +26,10 @@ TOP_ORFS = mkdir -p $(TOP_WORK) && cd $(TOP_WORK) && \
 # The abstract declares no symmetry, and the copies stand mirrored, so the
 # LEF gets SYMMETRY X Y. From a database with a clock tree, the mean
 # latency of the partition's registers is written to insertion.txt, which
-# the top's tree aims at.
+# the top's tree aims at. A routed partition is timed there on its
+# sign-off extraction at slow, so that run comes first.
 GROUP_ABSTRACT = $(TOP_WORK)/group
+GROUP_INSERTION_SPEF ?= $(TOP_ROOT)/build/signoff/voltri_group_eco/parasitics/slow_1p08V_125C.spef
 GROUP_ABSTRACT_STAGE ?= 3_place
 # The partition's final database is the slew ECO's (make group-eco).
 GROUP_RESULTS ?= $(TOP_ROOT)/build/flow-group/results/ihp-sg13g2/voltri_group/eco
@@ -57,10 +59,12 @@ group-abstract: flow-home
 	done
 	sed '/^  SIZE /a\  SYMMETRY X Y ;' $(GROUP_VIEWS)/voltri_group.lef > $(GROUP_ABSTRACT)/voltri_group.lef
 	rm -f $(GROUP_ABSTRACT)/insertion.txt
+	case $(GROUP_ABSTRACT_STAGE) in 2_*|3_*) spef= ;; 6_*) spef=$(GROUP_INSERTION_SPEF) ;; *) spef= ;; esac; \
+	if [ -n "$$spef" ] && [ ! -f "$$spef" ]; then echo "no partition extraction $$spef"; exit 1; fi; \
 	case $(GROUP_ABSTRACT_STAGE) in 2_*|3_*) ;; *) \
 		$(GROUP_VIEWS_ORFS) CORNERS=slow run RUN_SCRIPT=$(TOP_ROOT)/flow/voltri_lag/group_insertion.tcl \
 			RUN_LOG_NAME_STEM=group_insertion GROUP_INSERTION_STAGE=$(GROUP_ABSTRACT_STAGE) \
-			GROUP_INSERTION_FILE=$(GROUP_ABSTRACT)/insertion.txt || exit 1 ;; \
+			GROUP_INSERTION_SPEF=$$spef GROUP_INSERTION_FILE=$(GROUP_ABSTRACT)/insertion.txt || exit 1 ;; \
 	esac
 	echo "$(GROUP_SOURCE_DB)" > $(GROUP_ABSTRACT)/source.txt
 

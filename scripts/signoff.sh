@@ -22,6 +22,7 @@ step() {
     fi
     local minutes=$(( ($(date +%s) - start + 30) / 60 ))
     printf '%-22s %-5s %4d min  %s\n' "$name" "$result" "$minutes" "$*" | tee -a "$summary"
+    [ "$result" = pass ]
 }
 
 # The sign-off command's verdict, from the last line of its log
@@ -29,25 +30,37 @@ verdict() {
     tail -n 1 "$out/$1.log" | tee -a "$summary"
 }
 
-# Partition, then its slew ECO, which reads the first run's extraction
+# A whole sign-off run of a base database goes on beside the later steps,
+# in a folder of its own, and is waited for at the end. Its extraction
+# alone, which the ECO reads, runs first.
+background=()
+in_background() {
+    local name=$1
+    shift
+    step "$name" "$@" &
+    background+=("$name:$!")
+}
+
+# Partition, then its slew ECO on the base extraction
 step group-final make group-final
-step group-signoff signoff run signoff/voltri_group.toml
-verdict group-signoff
+step group-extraction signoff run signoff/voltri_group.toml --only parasitics
+in_background group-signoff signoff run signoff/voltri_group.toml -j 4 --out build/signoff/voltri_group_whole
 step group-eco make group-eco
-step group-eco-signoff signoff run signoff/voltri_group_eco.toml
+step group-eco-signoff signoff run signoff/voltri_group_eco.toml -j 4
 verdict group-eco-signoff
 
-# Top, with the partition's views from its ECO database. Each top stage
-# restarts from the one before it.
+# Top, with the partition's views from its ECO database and its registers'
+# latency from that run's extraction. Each top stage restarts from the one
+# before it.
 step group-abstract make group-abstract GROUP_ABSTRACT_STAGE=6_final
 step top-place make top-place
 step top-cts make top-cts
 step top-grt make top-grt
 step top-final make top-final
-step top-signoff signoff run signoff/voltri_lag.toml
-verdict top-signoff
+step top-extraction signoff run signoff/voltri_lag.toml --only parasitics
+in_background top-signoff signoff run signoff/voltri_lag.toml -j 3 --out build/signoff/voltri_lag_whole
 step top-eco make top-eco
-step top-eco-signoff signoff run signoff/voltri_lag_eco.toml
+step top-eco-signoff signoff run signoff/voltri_lag_eco.toml -j 4
 verdict top-eco-signoff
 
 # Own checks
@@ -58,6 +71,12 @@ step xcheck make xcheck
 
 # Hand-off views
 step handoff make handoff
+
+# Whole runs of the base databases
+for job in "${background[@]}"; do
+    wait "${job#*:}" || failed=1
+    verdict "${job%%:*}"
+done
 
 echo "make signoff: $([ $failed = 0 ] && echo all steps passed || echo some steps failed)" | tee -a "$summary"
 exit $failed

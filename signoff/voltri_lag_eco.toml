@@ -27,8 +27,6 @@ gds = "build/flow-top/results/ihp-sg13g2/voltri_lag/eco/6_final.gds"
 [frozen]
 start = "build/flow-top/results/ihp-sg13g2/voltri_lag/base/6_final.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
-except = ["scan_out*"]
-reason = "the base database named each partition's scan chain net after the top's scan output that it fed in the RTL, and the ECO gives those names back to the ports' nets behind the scan output gates"
 
 [[mode]]
 name = "func"

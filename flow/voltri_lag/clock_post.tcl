@@ -1,6 +1,98 @@
 # Delays ahead of the top's own trees, then timing repair on the built tree
 source [file join [file dirname [info script]] balance.tcl]
 
+# Registers on upper tree levels
+# The tree builder left a few registers on nets that also drive its
+# buffers, one of them 1.4 mm from its driver, where the clock pin's slew
+# was 0.30 ns against 0.15 ns. Each moves to the nearest leaf net of the
+# same tree that has room under the fanout limit and stands within 100 um,
+# or else gets a leaf buffer of its own beside it. The builder's dummy
+# loads (clkload*) stay where it put them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+set buffered 0
+foreach root $::clock_roots {
+  set leaves {}
+  set upper {}
+  set pending [list [$block findNet $root]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match clkbuf_* [$inst getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+        incr buffers
+      } elseif {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {!$buffers} {
+      dict set leaves $net [llength [$net getITerms]]
+    } elseif {[llength $registers]} {
+      lappend upper {*}$registers
+    }
+  }
+  foreach iterm $upper {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set best NULL
+    set nearest NULL
+    dict for {leaf pins} $leaves {
+      set driver [[$leaf getFirstOutput] getInst]
+      lassign [$driver getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "NULL" || $distance < $nearest_distance} {
+        set nearest $driver
+        set nearest_distance $distance
+      }
+      # A leaf's pins count its driver too
+      if {$pins > $::env(CTS_CLUSTER_SIZE) || $distance > 100 * $dbu} {
+        continue
+      }
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best ne "NULL"} {
+      $iterm disconnect
+      $iterm connect $best
+      dict incr leaves $best
+      incr moved
+      puts [format "clock_post: %s moved to %s" [$inst getName] [$best getName]]
+      continue
+    }
+    if {$nearest eq "NULL"} {
+      error "clock_post: $root has no leaf net"
+    }
+    set upstream [$iterm getNet]
+    set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_lone_$buffered]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_lone_$buffered]
+    $net setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm X] connect $net
+    $iterm connect $net
+    incr buffered
+    puts [format "clock_post: %s on a leaf buffer of its own (%s)" [$inst getName] [[$nearest getMaster] getName]]
+  }
+}
+global_connect
+puts "clock_post: $moved registers moved from upper tree levels to leaf nets, $buffered given leaf buffers"
+
 # Clock nets are estimated on Metal5, where the router puts all but their
 # leaves. The platform's clock wire has 3.6 times Metal5's resistance, and
 # the long nets of the H-tree looked 0.5 ns slower each than they route.

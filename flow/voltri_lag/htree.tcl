@@ -89,6 +89,8 @@ set south_y [lindex $south_y 0]
 set center_y [expr {($north_y + $south_y) / 2}]
 set trunk_y [expr {([$die yMin] + $south_edge) / 2}]
 
+source [file join [file dirname [info script]] clear_column.tcl]
+
 # Clock port and sinks
 # The port stage of each partition has its receive registers in the outer
 # channel at the die edge and the rest at the partition's pin cluster in
@@ -196,6 +198,8 @@ proc add_root {name feed_net x y sinks} {
 }
 
 # Trunk
+set arm_x [clear_column $arm_x $trunk_y $north_y]
+puts [format "htree: vertical legs of the arm at x %.2f" [um $arm_x]]
 set net [run_wire $clock_net htree_trunk [list [list $port_x $trunk_y] [list $arm_x $trunk_y] \
   [list $arm_x $center_y]]]
 set center [add_buffer htree_center $buffer_master $arm_x $center_y]
@@ -206,7 +210,11 @@ puts [format "htree: htree_center at (%.1f, %.1f)" [um $arm_x] [um $center_y]]
 # Branches
 # Each branch end drives its two taps over Metal5 stubs, and the roots of
 # the port stages of those two partitions, a fifth of the way from the
-# branch end to each tap.
+# branch end to each tap. Each tap gets a buffer of its own just outside
+# the partition edge. The router takes a clock net that reaches a
+# register as a leaf and keeps it off the clock layers, and the taps'
+# clock pins count as registers, so the stubs went down to Metal2 and
+# Metal3 when the branch end drove the taps itself.
 foreach {side y} [list north $north_y south $south_y] {
   set inst [add_buffer htree_$side $buffer_master $arm_x $y]
   feed $center_net $inst
@@ -217,7 +225,12 @@ foreach {side y} [list north $north_y south $south_y] {
     if {abs($tap_y - $y) > $dbu} {
       continue
     }
-    move_sinks [list $iterm] $end_net
+    set toward [expr {$tap_x < $arm_x ? 1 : -1}]
+    set tap_buffer_x [expr {$tap_x + $toward * (10 * $dbu + [$buffer_master getWidth] / 2)}]
+    set tap_buffer [add_buffer htree_tap$group $buffer_master $tap_buffer_x $y]
+    feed $end_net $tap_buffer
+    move_sinks [list $iterm] [drive $tap_buffer clk_tap$group]
+    puts [format "htree: htree_tap%d at (%.1f, %.1f)" $group [um $tap_buffer_x] [um $y]]
     add_root port$group $end_net [expr {$arm_x + ($tap_x - $arm_x) / 5}] $y [dict get $port_sinks $group]
   }
 }
@@ -228,6 +241,9 @@ foreach {side y} [list north $north_y south $south_y] {
 # taps, so the partitions' outlines are never crossed.
 set west_x [expr {([$die xMin] + [[[[dict get $taps 0] getInst] getBBox] xMin]) / 2}]
 set east_x [expr {([$die xMax] + [[[[dict get $taps 2] getInst] getBBox] xMax]) / 2}]
+set west_x [clear_column $west_x $south_y $north_y]
+set east_x [clear_column $east_x $south_y $north_y]
+puts [format "htree: edge legs at x %.2f and %.2f" [um $west_x] [um $east_x]]
 foreach {side x} [list west $west_x east $east_x] {
   set net [run_wire $center_net htree_$side [list [list $arm_x $center_y] [list $x $center_y]]]
   set corner [add_buffer htree_${side}_middle $buffer_master $x $center_y]

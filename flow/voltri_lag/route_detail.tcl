@@ -7,6 +7,7 @@ source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
+source [file join [file dirname [info script]] strap_columns.tcl]
 set_routing_layers -clock Metal5-TopMetal1
 
 source [file join [file dirname [info script]] supplies.tcl]

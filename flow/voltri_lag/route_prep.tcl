@@ -8,6 +8,7 @@
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
+source [file join [file dirname [info script]] strap_columns.tcl]
 
 # Global routing ends with some overflow along the partitions' edges (see
 # GLOBAL_ROUTE_ARGS), and every later incremental round would stop on it
