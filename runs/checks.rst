@@ -274,21 +274,21 @@ Each check was run once on an input that it must reject:
 Results on the ECO databases
 ----------------------------
 
-``make checks`` on the partition's and the top's ECO databases and their
-sign-off runs (``build/signoff/voltri_group_eco``,
+``make checks`` on the partition's ECO database and the third top's ECO
+database, with their sign-off runs (``build/signoff/voltri_group_eco``,
 ``build/signoff/voltri_lag_eco``)::
 
     FAIL: utilization 53.0%, limit 52%, 1.03 points above
     PASS: widest plain channel 39.90 um, limit 40 um
     PASS: hold buffers 1.01% of the cell area, limit 10%
-    PASS: hold buffers 0.83% of the cell area, limit 10%
-    PASS: /work/main/build/signoff/voltri_group_eco: worst ratio 0.2196, limit 1, cut layers per cut, 55 s
-    PASS: /work/main/build/signoff/voltri_lag_eco: worst ratio 0.2638, limit 1, cut layers per cut, 45 s
+    PASS: hold buffers 0.77% of the cell area, limit 10%
+    PASS: /work/main/build/signoff/voltri_group_eco: worst ratio 0.2196, limit 1, cut layers per cut, 31 s
+    PASS: /work/main/build/signoff/voltri_lag_eco: worst ratio 0.2652, limit 1, cut layers per cut, 13 s
 
-The top has 480 hold buffers (7,838 um2). Its outer channels are 30 um on
-the west and east and 31.08 um on the north and south, and the middle
-channels 39.90 um. The top's worst current density is a Metal1 cell pin at
-0.26 of its limit.
+The top has 447 hold buffers (7,299 um2; the second top's ECO had 480).
+Its outer channels are 30 um on the west and east and 31.08 um on the
+north and south, and the middle channels 39.90 um. The worst current density is a Metal1 cell pin
+at both levels, 0.22 of the limit in the partition and 0.27 in the top.
 
 Not checked
 -----------

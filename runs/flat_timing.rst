@@ -231,60 +231,73 @@ the nets are named apart.
 Routed runs
 -----------
 
-Both routed runs took the partition's ECO database
-(``build/signoff/voltri_group_eco``). The base run (``runs/flat/base``) read
-the base routed top and the kit's standard-cell files; the ECO run
-(``runs/flat/eco``) reads the top's ECO database and the platform's files.
-Each session ran about 8 minutes, all four side by side.
+Every routed run took the partition's ECO database
+(``build/signoff/voltri_group_eco``). The first base run read the second
+routed top and the kit's standard-cell files; the runs after it read the
+platform's files. The third top's ECO (run record "Routing of voltri_lag,
+third run" and the ECO record) replaced the second top's in
+``runs/flat/eco``. Each session ran about 4 minutes on this session's
+machine, all four side by side.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - base top
-     - ECO top
+     - second top, base
+     - second top, ECO
+     - third top, ECO
      - limit
    * - setup, func, slow
      - -0.439 ns, 86 endpoints
      - -0.110 ns, 1 endpoint (``scan_in[1]`` into ``u_group0``'s SCD)
+     - -0.524 ns, 15 endpoints in the member egress stages
      - 0
    * - hold, func, fast
      - -0.212 ns, 334 endpoints (45 inside the partitions)
      - -0.041 ns, 13 endpoints, all in the top
+     - -0.133 ns, 52 endpoints in the top (``axil_clk`` into ``clk``)
      - 0
    * - hold, shift, slow
      - -0.284 ns, 127 endpoints
      - -0.245 ns, 71 endpoints (the AXI4-Lite inputs)
+     - +0.051 ns
      - 0
    * - hold, shift, fast
      - not read
      - -0.082 ns, 83 endpoints
+     - -0.133 ns, 90 endpoints (52 top, 38 port stage)
      - 0
    * - tap spread
      - 64 ps
      - 107 ps (1.818, 1.710, 1.813, 1.711 ns)
+     - 83 ps (2.038, 1.965, 2.040, 1.956 ns)
      - 120 ps
    * - insertion
      - 4.657 ns
      - 4.554 ns
+     - 4.648 ns
      - 5.1 ns
    * - flat skew, arrival spread
      - 0.873 ns
      - 0.818 ns over 48,176 flip-flops
+     - 0.714 ns over 48,176 flip-flops
      - 0.8 ns
    * - top mean arrival against the partitions'
      - +0.370 ns
      - +0.206 ns (4.085 against 3.879 ns)
+     - +0.029 ns (4.086 against 4.057 ns)
      - 0.1 ns
 
-The ECO aimed the top's clock delays at the partition views' latency plus
-the taps' arrival, which put the top's registers at 4.011 ns and below in
-its own estimate (targets 3.948 to 4.011 ns); flat, the partitions'
-registers arrive at a mean of 3.879 ns, so the views' latency reads about
-0.1 ns longer than the routed partitions' in flat timing. The flat skew on timed paths (-2.364 ns, from
-``u_table/done_pending[0]`` to the table SRAM's ``B_CLK``) is the SRAM's
-clock pin, which the tree reaches long before the capture flip-flops: the
-arrival spread is 2.512 ns with the SRAM clock pins and 0.818 ns without.
+The second top's ECO aimed the top's clock delays at the partition views'
+latency plus the taps' arrival, and the views' latency came from a
+placement estimate that read about 0.1 ns longer than the routed
+partitions' in flat timing. The third top aims at the mean arrival that the
+partition's sign-off extraction gives (2.037 ns from the tap at slow), and
+its registers now arrive 0.029 ns after the partitions'. The flat skew on
+timed paths (-2.385 ns, from ``u_table/done_pending[0]`` to the table
+SRAM's ``B_CLK``) is the SRAM's clock pin, which the tree reaches long
+before the capture flip-flops: the arrival spread is 2.620 ns with the SRAM
+clock pins and 0.714 ns without.
 
 Not checked
 -----------

@@ -8,8 +8,14 @@ check and the hand-off views. Each step runs even when an earlier one
 fails, and ``build/signoff-all/summary.txt`` lists every step with its time
 and result.
 
-It has not yet been run end to end from a clean checkout. Its steps were
-run one by one on the working tree, with these times:
+The base databases' whole sign-off runs go on in the background, each in
+a folder of its own (``build/signoff/NAME_whole``), once a short run of
+their extraction alone (``--only parasitics``) has given the ECO its
+parasitics, and the script waits for them at the end.
+
+It has not yet been run end to end. This session's build folder started
+empty, and its steps were run one by one on the working tree, with these
+times:
 
 .. list-table::
    :header-rows: 1
@@ -18,39 +24,49 @@ run one by one on the working tree, with these times:
      - time
      - result
    * - ``make group-final`` (partition, synthesis to GDS, 4 threads)
-     - 113 min
+     - 64 min
      - GDS, router clean
-   * - ``signoff run signoff/voltri_group.toml -j 4``
-     - 4.4 h, most of it the kit's extra DRC rules on one thread
-     - OPEN but for ``record`` (runs/signoff/voltri_group.txt)
-   * - ``make group-eco``, ``signoff run signoff/voltri_group_eco.toml -j 4``
-     - 43 min for the sign-off run, main DRC rules
-     - OPEN, mutants only (runs/signoff/voltri_group_eco.txt)
-   * - ``make group-abstract``, ``make top-place`` to ``make top-final``
-       (8 threads)
-     - about 2 h, of which detailed routing 67 min
+   * - ``signoff run signoff/voltri_group.toml --only parasitics``
+     - 3 min
+     - extraction for the ECO
+   * - ``make group-eco``
+     - 24 min
      - GDS
-   * - ``signoff run signoff/voltri_lag.toml -j 5``, every check but DRC
-     - 38 min
-     - FAIL (runs/signoff/voltri_lag.txt)
-   * - ``make top-eco``, ``signoff run signoff/voltri_lag_eco.toml -j 5``
-       without DRC
-     - 12 min for the sign-off run, and 39 min for frozen, lvs and levels (``-j 4``)
-     - FAIL (runs/signoff/voltri_lag_eco.txt)
-   * - the top ECO's DRC, main rules, ``-j 3``
-     - over 4 h, not ended
+   * - ``signoff run signoff/voltri_group_eco.toml -j 4 --record``
+     - 28 min, DRC with the kit's main rules
+     - OPEN, mutants only, the same figures as the earlier run (runs/signoff/voltri_group_eco.txt)
+   * - ``make group-abstract GROUP_ABSTRACT_STAGE=6_final``
+     - 1 min
+     - views and insertion
+   * - ``make top-place``, ``top-cts``, ``top-grt``, ``top-final`` (8 threads)
+     - 9, 5, 7 and 43 min
+     - GDS
+   * - ``signoff run signoff/voltri_lag.toml --only parasitics``
+     - 2 min
+     - extraction for the ECO
+   * - base sign-off of the top, every check but drc, lvs, frozen, levels,
+       bench, coverage and mutants (``-j 4``)
+     - 8 min
+     - OPEN (runs/voltri_lag_route_3.rst)
+   * - ``make top-eco`` (the third attempt; runs/voltri_lag_eco.rst)
+     - 28 min
+     - GDS, router clean
+   * - the top ECO's sign-off run, every check but DRC (``-j 6``)
+     - over 6 min for all but routing, rtl, macros, ir, lvs, gatesim,
+       mutants and levels, which were still running when this was written
+     - OPEN so far (runs/signoff/voltri_lag_eco.txt)
+   * - the top ECO's DRC, main rules (``-j 6``, own ``--out``)
+     - not ended when this was written
      - not judged
-   * - ``make flat-timing``
-     - 8 min, four sessions side by side
-     - FAIL (runs/flat/eco)
+   * - ``make flat-timing``, ``make checks``
+     - 4 and 1 min
+     - FAIL (runs/flat/eco); utilization fails, the other checks pass
    * - ``make scan-sim-top``
-     - 59 min, one thread
-     - pass, 20 chains
-   * - ``make checks``
-     - 6 min
-     - utilization fails (53.0%), channels, hold buffers and current density
-       pass
+     - not run on these netlists
+     - 
 
-A whole run from a clean checkout therefore takes about 11 hours before the
-top's DRC, which alone ran past 4 hours, so it has not fitted in one
-working session.
+The base partition's whole run with the kit's extra DRC rules took 4.4
+hours in an earlier session and was not run again. The partition, the
+ECO and the top through detailed routing took about 3 hours here, on a
+machine that ran the partition's flow in 64 minutes where an earlier one
+took 113.

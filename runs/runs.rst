@@ -144,3 +144,25 @@ count of violations left; the kit's DRC deck is in the sign-off run.
      - 0
      - 946,150 um2 of cells
      - Clock balance and hold ECO of voltri_lag, round 1
+   * - top route 3
+     - voltri_lag
+     - 5d366e2
+     - GDS, sign-off run without DRC, LVS, bench and mutants
+     - -0.732 (sign-off)
+     - -19.58
+     - -0.125 (sign-off, fast)
+     - 2,447
+     - 0
+     - 943,555 um2 of cells
+     - Routing of voltri_lag, third run
+   * - top eco 2
+     - voltri_lag
+     - 5d366e2
+     - GDS, sign-off run without DRC
+     - -0.524 (sign-off)
+     - -4.28
+     - -0.133 (sign-off, fast)
+     - 
+     - 0
+     - see the ECO record
+     - Clock balance and hold ECO of voltri_lag, on the third routed base

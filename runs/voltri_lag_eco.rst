@@ -102,3 +102,63 @@ one session and time shift in a second OpenROAD session only to list the
 shift misses, which the first session then repairs by name (for example
 with ``insert_buffer``), so that the incremental router sees every edit.
 The [frozen] table lists ``scan_out*`` under except, with its reason.
+
+On the third routed base, one session
+-------------------------------------
+
+The base was routed again (run record "Routing of voltri_lag, third run"),
+and ``eco_clock.tcl`` stays one session. Against round 1 it releases the
+feed buffers with the diodes, repairs design rules a second time on
+placement estimates once timing is repaired, clears the global router's
+congested marks ahead of each detailed route, and routes the changed nets
+with a full global route. Three attempts were made, 8 threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - what changed
+     - result
+   * - 1
+     - incremental global route, edge legs of the H-tree moved to the
+       TopMetal1 track nearest the die edge
+     - detailed route stopped after antenna repair (DRT-0352, "Input route
+       guides are congested"); then, with the marks cleared, 5 shorts and
+       spacing faults of ``ag2_rx_ready[1]`` with ``u_group2`` on Metal4
+   * - 2
+     - edge legs left in place; the layers at full capacity for the
+       incremental route
+     - 9 faults of ``ag2_rx_ready[1]`` again, and the 48 receive nets of
+       ``u_group2`` that got hold buffers routed round the die (about 8 mm
+       each, 1.9 pF and 14 ns of slew at sign-off)
+   * - 3
+     - full global route with the base flow's settings (committed script)
+     - 0 faults, no antenna violation, no net longer than three times its
+       pin box plus 300 um; 28 minutes
+
+The hold buffers most likely went onto the receive nets of ``u_group2``
+because the ECO moved ``clk_edge2`` from 3.961 to 4.016 ns, against the partition's
+registers at 4.036 ns.
+
+Sign-off of attempt 3 (``signoff run signoff/voltri_lag_eco.toml -j 6
+--only`` every check but drc)::
+
+    OPEN  electrical   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_table/u_sram/u_sram/A_ADDR[4] 0.6054 ns (at most 0.5952)
+                       fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_table/u_sram/u_sram/B_DOUT[7] 67.5 fF (at most 64), gen_member[0].u_fifo/wire26691/X 302 fF (at most 300)
+    OPEN  slack        fail setup/func/slow_1p08V_125C: -0.52411 ns, gen_member[2].u_egress/order_read_ptr[1]$_DFFE_PN0P_/Q to gen_member[2].u_egress/discard_left[4]$_DFF_PN0_/D; 15 of 16377 endpoints miss
+                       fail hold/func/fast_1p32V_m40C: -0.13289 ns, u_axil/axil_rdata[4]$_DFFE_PN0P_/Q to u_regs/req_addr[13]$_DFFE_PP_/SCD; 52 of 16365 endpoints miss
+                       fail output_hold/shift/fast_1p32V_m40C: -0.03434 ns, u_axil/axil_bvalid$_DFF_PN0_/Q to axil_bvalid; 30 of 225 endpoints miss
+
+Structure, equivalence, antennas, clocks, frozen (with no exception now,
+since the scan outputs keep their names from the base) and the rest pass.
+The hold misses are scan paths from ``axil_clk`` registers into ``clk``
+registers. The flow leaves the crossings between the two clocks out of
+hold repair, because with both corners in one session OpenSTA gives
+``axil_clk`` the slow corner's source latency at the fast corner, so they
+need a repair timed one corner at a time. Setup misses in the member
+egress stages as in the base (-0.732 ns), now on 15 endpoints.
+
+``make top-clock-layers FLOW_VARIANT=eco CHECK_STAGE=6_final``: 8 of 28
+H-tree nets fail, 4,998 um below Metal5, where the base had 2,171 um. The
+ECO routes every H-tree net again, and the full global route gave them
+guides that the detailed router left as the base's had not.

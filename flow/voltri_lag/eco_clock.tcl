@@ -53,9 +53,9 @@ source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
+source [file join [file dirname [info script]] strap_columns.tcl]
 set_routing_layers -clock Metal5-TopMetal1
 remove_fillers
-global_route -start_incremental
 
 # Clock balance
 # The clock gates' root stays as it is: a change on the source path of the
@@ -75,25 +75,35 @@ read_flow_sdc
 # func, and hold with both free, so that shift paths are repaired too.
 # The margins are the partition flow's: 20% inside the limits, since the
 # extraction of a rerouted net comes out longer than its estimate.
-# The partition pins' antenna diodes are do-not-touch, and repair_design
-# stopped on the first net where it would buffer ahead of one (RSZ-3006).
-# They are released for the repair and marked again.
-set diodes {}
+# The partition pins' antenna diodes and the middle channel's feed buffers
+# are do-not-touch, and repair_design stopped on the first net where it
+# would buffer ahead of one (RSZ-3006). They are released for the repair
+# and marked again.
+set held {}
 foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch] && [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+  if {[$inst isDoNotTouch] && ([[$inst getMaster] getName] eq "sg13g2_antennanp" ||
+                               [string match feed_* [$inst getName]])} {
     $inst setDoNotTouch 0
-    lappend diodes $inst
+    lappend held $inst
   }
 }
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-foreach inst $diodes {
-  $inst setDoNotTouch 1
-}
 set test_ports [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin 0.05 -verbose
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# New nets
+# The resizer gives the nets that it makes no parasitics while the others
+# carry the extraction (EST-0027), so the first round of this ECO sized two
+# buffers for no wire (355.5 fF against 300 fF). Design rules are repaired
+# once more on placement estimates, which every net has.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 
 # Only new and resized cells may move
 set moving {}
@@ -168,16 +178,44 @@ foreach net [lsort -unique $again] {
   }
 }
 puts "eco_clock: $rerouted nets to route again"
-global_route -end_incremental -allow_congestion -congestion_iterations 0 \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The incremental router sent the 48 receive nets of u_group2 that got hold
+# buffers round the die (8 mm each, 1.9 pF at their drivers), twice, the
+# second time with every layer at full capacity. Those nets end on the
+# east edge of a mirrored partition. A full global route, as in the base
+# flow, gives every net new guides; the detailed router keeps the wires
+# that stand and routes only the nets without one.
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Detailed routing and antenna repair
+# Antenna repair routes the nets that get diodes again in the global router,
+# which marks its guides in overflowing tiles as congested, and the detailed
+# router then stops (DRT-0352). The base flow leaves that overflow to the
+# detailed router, so the marks are taken off.
+proc clear_congested_guides {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} {
+        continue
+      }
+      set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+      $copy setIsJumper [$guide isJumper]
+      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+      incr cleared
+    }
+  }
+  puts "eco_clock: $cleared congested guides cleared"
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+clear_congested_guides
 detailed_route {*}$route_args
 set round 0
 while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
+  clear_congested_guides
   detailed_route {*}$route_args
   incr round
 }

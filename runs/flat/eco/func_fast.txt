@@ -1,16 +1,16 @@
 Flat timing of voltri_lag, mode func, corner fast, written by scripts/flat_timing.tcl
-top netlist: build/signoff/voltri_lag_eco/layout/final.v (md5 ba732b9a46ec)
+top netlist: build/signoff/voltri_lag_eco/layout/final.v (md5 44b00e974342)
 partition netlist: build/signoff/voltri_group_eco/layout/final.v (md5 ce20b62954c1)
-top parasitics: build/signoff/voltri_lag_eco/parasitics/fast_1p32V_m40C.spef (md5 c0b907cd98fb)
-partition parasitics: build/signoff/voltri_group_eco/parasitics/fast_1p32V_m40C.spef (md5 a5ab192be147), for each of u_group0, u_group1, u_group2, u_group3
+top parasitics: build/signoff/voltri_lag_eco/parasitics/fast_1p32V_m40C.spef (md5 3c903d0cd7ab)
+partition parasitics: build/signoff/voltri_group_eco/parasitics/fast_1p32V_m40C.spef (md5 5d8001dcf73b), for each of u_group0, u_group1, u_group2, u_group3
 libraries: sg13g2_stdcell_fast_1p32V_m40C.lib, RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib, RM_IHPSG13_2P_256x16_c2_bm_bist_fast_1p32V_m55C.lib
-leaf instances: 338698, none unlinked
+leaf instances: 338713, none unlinked
 annotation: 0 loaded drivers unannotated, 0 partly (5020 drivers without loads left out)
-setup: WNS 2.199 ns, TNS 0.000 ns, 0 violating endpoints
+setup: WNS 2.174 ns, TNS 0.000 ns, 0 violating endpoints
 setup violating endpoints by unit: top 0, port 0, u_group0 0, u_group1 0, u_group2 0, u_group3 0
-setup through a partition pin: worst 2.331 ns, 0 violating endpoints
-hold: WNS -0.041 ns, TNS -0.177 ns, 13 violating endpoints
-hold violating endpoints by unit: top 13, port 0, u_group0 0, u_group1 0, u_group2 0, u_group3 0
-hold through a partition pin: worst 0.117 ns, 0 violating endpoints
-run time: 373 s
-result: FAIL (13 hold violations)
+setup through a partition pin: worst 2.316 ns, 0 violating endpoints
+hold: WNS -0.133 ns, TNS -3.020 ns, 52 violating endpoints
+hold violating endpoints by unit: top 52, port 0, u_group0 0, u_group1 0, u_group2 0, u_group3 0
+hold through a partition pin: worst 0.151 ns, 0 violating endpoints
+run time: 216 s
+result: FAIL (52 hold violations)
