@@ -52,9 +52,9 @@ times:
      - 28 min
      - GDS, router clean
    * - the top ECO's sign-off run, every check but DRC (``-j 6``)
-     - over 6 min for all but routing, rtl, macros, ir, lvs, gatesim,
-       mutants and levels, which were still running when this was written
-     - OPEN so far (runs/signoff/voltri_lag_eco.txt)
+     - 22 min, of which LVS 20
+     - FAIL on a stale pending row, since removed; slack, electrical and
+       levels open (runs/signoff/voltri_lag_eco.txt)
    * - the top ECO's DRC, main rules (``-j 6``, own ``--out``)
      - not ended when this was written
      - not judged

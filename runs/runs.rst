@@ -158,11 +158,11 @@ count of violations left; the kit's DRC deck is in the sign-off run.
    * - top eco 2
      - voltri_lag
      - 5d366e2
-     - GDS, sign-off run without DRC
+     - GDS, sign-off run without DRC (LVS passes)
      - -0.524 (sign-off)
      - -4.28
      - -0.133 (sign-off, fast)
      - 
      - 0
-     - see the ECO record
+     - 946,293 um2 of cells
      - Clock balance and hold ECO of voltri_lag, on the third routed base

@@ -149,8 +149,11 @@ Sign-off of attempt 3 (``signoff run signoff/voltri_lag_eco.toml -j 6
                        fail hold/func/fast_1p32V_m40C: -0.13289 ns, u_axil/axil_rdata[4]$_DFFE_PN0P_/Q to u_regs/req_addr[13]$_DFFE_PP_/SCD; 52 of 16365 endpoints miss
                        fail output_hold/shift/fast_1p32V_m40C: -0.03434 ns, u_axil/axil_bvalid$_DFF_PN0_/Q to axil_bvalid; 30 of 225 endpoints miss
 
-Structure, equivalence, antennas, clocks, frozen (with no exception now,
-since the scan outputs keep their names from the base) and the rest pass.
+Structure, equivalence, antennas, routing, LVS (11 of 11), IR drop
+(0.22%), frozen (with no exception now, since the scan outputs keep their
+names from the base) and the rest pass; levels is OPEN because the
+partition's whole run is OPEN on its mutant score. Clocks failed only on
+its pending row, which this run showed to be stale and which is gone.
 The hold misses are scan paths from ``axil_clk`` registers into ``clk``
 registers. The flow leaves the crossings between the two clocks out of
 hold repair, because with both corners in one session OpenSTA gives

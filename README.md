@@ -36,14 +36,14 @@ partition's abstract are estimates.
 | partition setup and hold, func and shift, slow and fast | 0 ns | setup +0.651 ns (func, slow), hold +0.005 ns (fast); slack check 42 of 42 | partition ECO sign-off run (runs/signoff/voltri_group_eco.txt) |
 | partition slew, capacitance, fanout | Liberty | base: one pin 0.606 ns against 0.595 ns; after the slew ECO worst 0.469 ns, none over | partition sign-off runs (base, ECO), runs/voltri_group_eco.rst |
 | partition utilization, final database | 52% | 53.0% | `make check-utilization`, runs/voltri_group_route.rst |
-| IR drop, each level | 1.5% | partition 0.09% (1.05 mV), top 0.23% (2.74 mV) | sign-off runs of the partition and the top ECO |
+| IR drop, each level | 1.5% | partition 0.09% (1.05 mV), top 0.22% (2.64 mV) | sign-off runs of the partition and the top ECO |
 | grid current density, partition | LEF DC limits | worst 0.22 of the limit (Metal1 cell pin) | `make check-current-density`, runs/checks.rst |
 | hold buffers | under 10% of cell area | partition 1.01% (788 buffers), top 0.77% (447) | `make check-hold-buffers` on the ECO databases |
 | partition DRC, LVS, antennas, routing | clean | all pass; base database with the kit's extra rules (4.4 h), ECO database with its main rules | partition sign-off runs, runs/signoff/voltri_group.txt and voltri_group_eco.txt |
 | channel widths | 40 um | outer 30 and 31.08 um, middle 39.9 um | `make check-channels` on the top ECO database |
-| top setup and hold, func and shift, slow and fast | 0 ns | setup -0.524 ns (func, slow, 15 endpoints in the member egress stages); hold -0.133 ns (fast, 52 scan paths from `axil_clk` into `clk`), shift hold at slow +0.037 ns; third base -0.732 and -0.125 ns | top ECO sign-off run, runs/signoff/voltri_lag_eco.txt |
+| top setup and hold, func and shift, slow and fast | 0 ns | setup -0.524 ns (func, slow, 15 endpoints in the member egress stages); hold -0.133 ns (fast, 52 scan paths from `axil_clk` into `clk`), shift hold at slow +0.058 ns; third base -0.732 and -0.125 ns | top ECO sign-off run, runs/signoff/voltri_lag_eco.txt |
 | top slew and capacitance | Liberty | 1 slew pin (0.605 ns against 0.595 ns) and 2 capacitance pins (67.5 fF against 64 fF, 302 fF against 300 fF); third base 6 slew and 7 capacitance pins | top ECO sign-off run |
-| top routing, antennas, LVS, DRC | clean | routing and antennas pass, LVS passes (11 of 11, the partition taken as clean from its own run), DRC (main rules) had not ended after 4 h | top ECO sign-off runs |
+| top routing, antennas, LVS, DRC | clean | routing, antennas and LVS pass (11 of 11, the partition taken as clean from its own run); DRC (main rules) on the third top's ECO GDS in a run of its own, not ended when this was written | top ECO sign-off runs, runs/signoff/voltri_lag_eco.txt |
 | tap spread, insertion, flat skew | 120 ps, 5.1 ns, 0.8 ns | 83 ps, 4.648 ns, 0.714 ns; top registers +0.029 ns against the partitions' (0.1 ns of R11) | `make flat-timing` on the ECO databases, runs/flat/eco |
 | H-tree on Metal5 and TopMetal1 | pin stubs only below | third base 5 of 28 nets, 2,171 um below Metal5; its ECO 8 of 28, 4,998 um | `make top-clock-layers`, runs/voltri_lag_route_3.rst |
 | flat setup and hold | 0 ns | setup -0.524 ns (func, slow, 15 top endpoints), hold -0.133 ns (func and shift, fast), shift at slow passes; none inside the partitions | `make flat-timing` on the ECO databases, runs/flat/eco |
