@@ -56,8 +56,8 @@ times:
      - FAIL on a stale pending row, since removed; slack, electrical and
        levels open (runs/signoff/voltri_lag_eco.txt)
    * - the top ECO's DRC, main rules (``-j 6``, own ``--out``)
-     - not ended when this was written
-     - not judged
+     - 30 min
+     - every rule passes (runs/signoff/voltri_lag_eco_drc.txt)
    * - ``make flat-timing``, ``make checks``
      - 4 and 1 min
      - FAIL (runs/flat/eco); utilization fails, the other checks pass

@@ -165,3 +165,9 @@ egress stages as in the base (-0.732 ns), now on 15 endpoints.
 H-tree nets fail, 4,998 um below Metal5, where the base had 2,171 um. The
 ECO routes every H-tree net again, and the full global route gave them
 guides that the detailed router left as the base's had not.
+
+The kit's main DRC rules on the same GDS (``signoff run
+signoff/voltri_lag_eco.toml -j 6 --only drc --out build/so-top-eco-drc``)
+pass every rule in 30 minutes (runs/signoff/voltri_lag_eco_drc.txt). The
+run failed only on the pending row that still listed the DRC as running,
+which is gone.

@@ -17,7 +17,7 @@ current bench) left. The top is routed to GDS with a clock balance and
 timing ECO on its routed database, whose sign-off run of every check but
 DRC leaves setup misses in the member egress stages, hold misses on scan
 paths from `axil_clk` into `clk`, and one slew and two capacitance pins;
-the top's DRC runs apart and had not ended (see Status).
+its DRC, run apart, passes (see Status).
 
 ## Targets and results
 
@@ -43,7 +43,7 @@ partition's abstract are estimates.
 | channel widths | 40 um | outer 30 and 31.08 um, middle 39.9 um | `make check-channels` on the top ECO database |
 | top setup and hold, func and shift, slow and fast | 0 ns | setup -0.524 ns (func, slow, 15 endpoints in the member egress stages); hold -0.133 ns (fast, 52 scan paths from `axil_clk` into `clk`), shift hold at slow +0.058 ns; third base -0.732 and -0.125 ns | top ECO sign-off run, runs/signoff/voltri_lag_eco.txt |
 | top slew and capacitance | Liberty | 1 slew pin (0.605 ns against 0.595 ns) and 2 capacitance pins (67.5 fF against 64 fF, 302 fF against 300 fF); third base 6 slew and 7 capacitance pins | top ECO sign-off run |
-| top routing, antennas, LVS, DRC | clean | routing, antennas and LVS pass (11 of 11, the partition taken as clean from its own run); DRC (main rules) on the third top's ECO GDS in a run of its own, not ended when this was written | top ECO sign-off runs, runs/signoff/voltri_lag_eco.txt |
+| top routing, antennas, LVS, DRC | clean | all pass: LVS 11 of 11 (the partition taken as clean from its own run), DRC with the kit's main rules in 30 min | top ECO sign-off runs, runs/signoff/voltri_lag_eco.txt and voltri_lag_eco_drc.txt |
 | tap spread, insertion, flat skew | 120 ps, 5.1 ns, 0.8 ns | 83 ps, 4.648 ns, 0.714 ns; top registers +0.029 ns against the partitions' (0.1 ns of R11) | `make flat-timing` on the ECO databases, runs/flat/eco |
 | H-tree on Metal5 and TopMetal1 | pin stubs only below | third base 5 of 28 nets, 2,171 um below Metal5; its ECO 8 of 28, 4,998 um | `make top-clock-layers`, runs/voltri_lag_route_3.rst |
 | flat setup and hold | 0 ns | setup -0.524 ns (func, slow, 15 top endpoints), hold -0.133 ns (func and shift, fast), shift at slow passes; none inside the partitions | `make flat-timing` on the ECO databases, runs/flat/eco |
@@ -77,8 +77,9 @@ is 0.714 ns. Setup in the member egress stages (-0.524 ns), hold on scan
 paths from `axil_clk` into `clk` (-0.133 ns at fast, left out of the flow's
 hold repair because of the two-corner latency of the generated clock) and
 the H-tree's wire below Metal5 (4,998 um after the ECO) stay open. The
-top's DRC on the ECO GDS had not ended when this was written, and `make
-signoff` has not been run end to end (runs/make_signoff.rst).
+top's DRC passes on the ECO GDS with the kit's main rules, in a run of its
+own, and `make signoff` has not been run end to end
+(runs/make_signoff.rst).
 
 ## Use
 
