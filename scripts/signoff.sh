@@ -30,9 +30,10 @@ verdict() {
     tail -n 1 "$out/$1.log" | tee -a "$summary"
 }
 
-# A whole sign-off run of a base database goes on beside the later steps,
-# in a folder of its own, and is waited for at the end. Its extraction
-# alone, which the ECO reads, runs first.
+# Whole sign-off runs go on beside the later steps, each in a folder of
+# its own (build/signoff/NAME_whole), and are waited for at the end. The
+# extraction alone (--only parasitics), which the next stage and the flat
+# timing read, runs first in the usual folder.
 background=()
 in_background() {
     local name=$1
@@ -44,10 +45,11 @@ in_background() {
 # Partition, then its slew ECO on the base extraction
 step group-final make group-final
 step group-extraction signoff run signoff/voltri_group.toml --only parasitics
-in_background group-signoff signoff run signoff/voltri_group.toml -j 4 --out build/signoff/voltri_group_whole
+in_background group-signoff signoff run signoff/voltri_group.toml -j 3 --out build/signoff/voltri_group_whole
 step group-eco make group-eco
-step group-eco-signoff signoff run signoff/voltri_group_eco.toml -j 4
-verdict group-eco-signoff
+step group-eco-extraction signoff run signoff/voltri_group_eco.toml --only parasitics
+in_background group-eco-signoff signoff run signoff/voltri_group_eco.toml -j 3 --out build/signoff/voltri_group_eco_whole
+in_background scan-sim-group make scan-sim-group
 
 # Top, with the partition's views from its ECO database and its registers'
 # latency from that run's extraction. Each top stage restarts from the one
@@ -60,19 +62,19 @@ step top-final make top-final
 step top-extraction signoff run signoff/voltri_lag.toml --only parasitics
 in_background top-signoff signoff run signoff/voltri_lag.toml -j 3 --out build/signoff/voltri_lag_whole
 step top-eco make top-eco
-step top-eco-signoff signoff run signoff/voltri_lag_eco.toml -j 4
-verdict top-eco-signoff
+step top-eco-extraction signoff run signoff/voltri_lag_eco.toml --only parasitics
+in_background top-eco-signoff signoff run signoff/voltri_lag_eco.toml -j 8 --out build/signoff/voltri_lag_eco_whole
+in_background scan-sim-top make scan-sim-top
 
 # Own checks
 step flat-timing make flat-timing
-step scan-sim make scan-sim
 step checks make checks
 step xcheck make xcheck
 
 # Hand-off views
 step handoff make handoff
 
-# Whole runs of the base databases
+# Whole sign-off runs and the scan shift simulations
 for job in "${background[@]}"; do
     wait "${job#*:}" || failed=1
     verdict "${job%%:*}"
