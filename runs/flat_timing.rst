@@ -81,7 +81,9 @@ Reports
 
 Each session writes its reports to ``FLAT_REPORTS/MODE_CORNER/``
 (``build/flat/reports`` by default) and a short summary to
-``runs/flat/MODE_CORNER.txt``. The summary names its inputs by path and the
+``FLAT_SUMMARIES/MODE_CORNER.txt`` (``runs/flat/eco`` by default, where the
+ECO databases are timed; ``runs/flat/base`` holds the run on the base
+databases). The summary names its inputs by path and the
 start of their MD5 sum.
 
 .. list-table::

@@ -19,7 +19,7 @@ flat_spef_fast = fast_1p32V_m40C.spef
 # Outputs: full reports and logs in the work folder, short summaries to commit
 FLAT_WORK ?= $(FLAT_ROOT)/build/flat
 FLAT_REPORTS ?= $(FLAT_WORK)/reports
-FLAT_SUMMARIES ?= $(FLAT_ROOT)/runs/flat
+FLAT_SUMMARIES ?= $(FLAT_ROOT)/runs/flat/eco
 
 # FLAT_NO_SPEF=1 times without parasitics, for development before routing.
 # Such a run is no sign-off figure.

@@ -66,9 +66,8 @@ step top-eco-extraction signoff run signoff/voltri_lag_eco.toml --only parasitic
 in_background top-eco-signoff signoff run signoff/voltri_lag_eco.toml -j 8 --out build/signoff/voltri_lag_eco_whole
 in_background scan-sim-top make scan-sim-top
 
-# Own checks
+# Own checks; the current density check follows the whole ECO runs below
 step flat-timing make flat-timing
-step checks make checks
 step xcheck make xcheck
 
 # Hand-off views
@@ -79,6 +78,12 @@ for job in "${background[@]}"; do
     wait "${job#*:}" || failed=1
     verdict "${job%%:*}"
 done
+
+# Own physical checks, current density from the whole ECO runs' drop
+# analysis
+step checks make checks \
+    CHECKS_GROUP_SIGNOFF=$PWD/build/signoff/voltri_group_eco_whole \
+    CHECKS_TOP_SIGNOFF=$PWD/build/signoff/voltri_lag_eco_whole
 
 echo "make signoff: $([ $failed = 0 ] && echo all steps passed || echo some steps failed)" | tee -a "$summary"
 exit $failed
