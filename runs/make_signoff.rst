@@ -13,10 +13,120 @@ a folder of its own (``build/signoff/NAME_whole``), once a short run of
 their extraction alone (``--only parasitics``) has given the ECO its
 parasitics, and the script waits for them at the end.
 
-It has not yet been run end to end. In this session the partition and the
-top were built again from synthesis on the taller outline, in a worktree
-with a build folder of its own, and the steps ran one by one with these
-times:
+End-to-end run
+--------------
+
+``make signoff`` ran end to end once, at commit b11e69b, in a fresh clone
+of the repository with an empty build folder, on the 15-core machine, from
+07:46 to 12:48 UTC: 5 hours 2 minutes. The steps, as
+``build/signoff-all/summary.txt`` listed them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``make group-final`` (partition, synthesis to GDS, 4 threads)
+     - 44 min
+     - pass
+   * - ``signoff run signoff/voltri_group.toml --only parasitics``
+     - 2 min
+     - pass
+   * - ``make group-eco``
+     - 14 min
+     - pass
+   * - ``signoff run signoff/voltri_group_eco.toml --only parasitics``
+     - 2 min
+     - pass
+   * - ``make group-abstract GROUP_ABSTRACT_STAGE=6_final``
+     - 2 min
+     - pass
+   * - ``make scan-sim-group`` (background)
+     - 5 min
+     - SCAN PASS, 4 chains, 5,098 cycles
+   * - ``signoff run signoff/voltri_group_eco.toml -j 3`` (background)
+     - 32 min
+     - SIGNOFF PASS, 30 checks, setup +0.475 ns, hold +0.013 ns
+   * - ``signoff run signoff/voltri_group.toml -j 3`` (background, base)
+     - 104 min
+     - SIGNOFF FAIL on ``record`` alone, 28 checks pass: the base row of
+       ``runs/signoff.csv`` was then still from the shorter outline
+   * - ``make top-place``, ``top-cts``, ``top-grt``
+     - 11, 2 and 7 min
+     - pass
+   * - ``make top-final`` (8 threads)
+     - 92 min
+     - pass
+   * - ``signoff run signoff/voltri_lag.toml --only parasitics``
+     - 1 min
+     - pass
+   * - ``signoff run signoff/voltri_lag.toml -j 3`` (background, base)
+     - 46 min
+     - SIGNOFF FAIL, 23 checks pass; the base top is not the database
+       handed off. It misses routing (8 shorts of one feed net), antenna,
+       LVS, slack and electrical, each listed in ``signoff/pending``, and
+       drc, levels and record failed on pending rows that nothing fails or
+       on the missing base row
+   * - ``make top-eco``
+     - 87 min
+     - pass
+   * - ``signoff run signoff/voltri_lag_eco.toml --only parasitics``
+     - 2 min
+     - pass
+   * - ``signoff run signoff/voltri_lag_eco.toml -j 8`` (background)
+     - 38 min
+     - SIGNOFF PASS, 32 checks, setup +0.048 ns, hold +0.027 ns
+   * - ``make scan-sim-top`` (background)
+     - 34 min
+     - SCAN PASS, 20 chains, 5,098 cycles
+   * - ``make flat-timing``
+     - 6 min
+     - FAIL on skew on timed paths alone, -1.095 ns against 0.8 ns
+       (``clock_skew`` in ``signoff/pending``); setup, hold, tap spread,
+       insertion, arrival spread and the top's mean arrival pass
+   * - ``make checks``
+     - 0 min
+     - FAIL: the current density check read the folder of the short
+       extraction, which has no drop analysis
+   * - ``make xcheck``
+     - 0 min
+     - XCHECK PASS after 558 cycles
+   * - ``make handoff``
+     - 0 min
+     - pass
+
+The ``checks`` step ran before the whole ECO runs had ended, and read
+``build/signoff/NAME_eco``, where only the extraction is. In the same clone,
+``make checks`` with ``CHECKS_GROUP_SIGNOFF`` and ``CHECKS_TOP_SIGNOFF`` on
+the whole runs' folders then passed all four: utilization 51.8%, widest
+plain channel 39.90 um, hold buffers 0.60% and 1.50% of the cell area, worst
+current density ratio 0.22 in the partition and 0.47 in the top. The script
+now runs ``make checks`` after the whole runs, on their folders.
+
+The run repeats the databases behind the committed records: the DEF of the
+partition's base and ECO, and of the top's base and ECO, are byte for byte
+those of the build that made ``runs/signoff/*.txt`` (the GDS differ only in
+their time stamps), the top ECO's ``record`` check found its 20 figures
+equal to ``runs/signoff.csv``, and the flat timing summaries equal
+``runs/flat/eco`` in every figure.
+
+After the run, both base databases had a whole run with ``--record`` in
+the working build (runs/signoff/voltri_group.txt and voltri_lag.txt), which
+gave ``runs/signoff.csv`` their rows. The partition's base then gives
+SIGNOFF PASS (28 checks), and the three stale rows of the top were taken out
+of ``signoff/pending``.
+
+The critical path is the partition (64 minutes to its views), the top to
+its ECO (3 hours 19 minutes, 92 minutes of it in the base's detailed
+routing and 87 in the ECO) and the top ECO's whole run (38 minutes).
+
+Earlier, step by step
+---------------------
+
+Before the end-to-end run, the partition and the top were built again from
+synthesis on the taller outline, in a worktree with a build folder of its
+own, and the steps ran one by one with these times:
 
 .. list-table::
    :header-rows: 1

@@ -221,3 +221,25 @@ count of violations left; the kit's DRC deck is in the sign-off run.
      - 0
      - 950,127 um2 of cells
      - Routing of voltri_lag, fourth run
+   * - make signoff, partition
+     - voltri_group
+     - 5d366e2
+     - GDS from a fresh clone, whole sign-off runs of base and ECO, both SIGNOFF PASS once the base row was recorded
+     - +0.475 (sign-off)
+     - 0
+     - +0.013 (sign-off, fast)
+     - 0
+     - 0
+     - 51.8% utilization
+     - make signoff
+   * - make signoff, top
+     - voltri_lag
+     - 5d366e2
+     - GDS from a fresh clone, whole sign-off runs, ECO SIGNOFF PASS (32 checks), base FAIL as listed in signoff/pending
+     - +0.048 (sign-off)
+     - 0
+     - +0.027 (sign-off, fast)
+     - 
+     - 0
+     - 950,127 um2 of cells
+     - make signoff

@@ -12,7 +12,7 @@ table doc/design_review.rst.
 
 The design is not signed off. The partition is signed off: its ECO
 database, rebuilt on the 52% outline, gives SIGNOFF PASS in a whole
-sign-off run (runs/signoff/voltri_group_eco.txt). The top is routed to GDS a fourth time on the new outline, and its ECO database gives SIGNOFF PASS in a whole run too (runs/signoff/voltri_lag_eco.txt). Two of the project's own checks still fail: flat skew on timed paths into the partition's SRAM clock pins, and the H-tree's wire below Metal5. `make signoff` has not been run end to end. What stays open
+sign-off run (runs/signoff/voltri_group_eco.txt). The top is routed to GDS a fourth time on the new outline, and its ECO database gives SIGNOFF PASS in a whole run too (runs/signoff/voltri_lag_eco.txt). Two of the project's own checks still fail: flat skew on timed paths into the partition's SRAM clock pins, and the H-tree's wire below Metal5. `make signoff` ran end to end from a fresh clone in 5 hours and repeated both ECO databases and their SIGNOFF PASS (runs/make_signoff.rst). What stays open
 is in signoff/pending and under Status.
 
 ## Targets and results
@@ -63,12 +63,18 @@ extraction, buffers the north and south inputs at their pins and clocks the
 member table's SRAM from the registers' tree. Its ECO adds a hold repair at
 the fast corner alone in each mode, routes again the nets that the router
 left with violations, and sizes the roots' delays once more on the routed
-ECO's own extraction. The top ECO's whole run gives SIGNOFF PASS with 31 checks, LVS and DRC with the kit's main rules among them. Flat timing passes setup and hold in both
+ECO's own extraction. The top ECO's whole run gives SIGNOFF PASS with 31 checks, LVS and DRC with the kit's main rules among them, and 32 in the end-to-end run, where its figures also matched the recorded ones. Flat timing passes setup and hold in both
 modes at both corners, tap spread, insertion and the arrival spread. Its
 skew on timed paths fails into the partition's SRAM clock pins, which the
 partition's tree clocks about 1 ns early for the read path. The H-tree
-keeps 2,860 um below Metal5, most of it the east edge leg. `make signoff`
-has not been run end to end (runs/make_signoff.rst).
+keeps 2,860 um below Metal5, most of it the east edge leg.
+
+`make signoff` ran end to end once, at commit b11e69b in a fresh clone, in
+5 hours 2 minutes (runs/make_signoff.rst). It rebuilt the four databases
+byte for byte, and both ECO runs gave SIGNOFF PASS again. Its flat timing
+failed on the SRAM skew above, and its `checks` step read the folder of the
+short extraction, which has no drop analysis. The same checks passed on the
+whole runs' folders, and `make signoff` now runs them after those runs.
 
 ## Use
 
