@@ -96,7 +96,8 @@ pin access, about 25 in routing) and 9 in the final report.
 Results
 -------
 
-Before: the checks of the base sign-off run (``runs/signoff/voltri_group.txt``,
+Before: the checks of the base sign-off run (``runs/signoff/voltri_group.txt``
+up to commit 0bef25e,
 slack to four places from the timing reports of a later run on the same
 database). After: ``signoff run signoff/voltri_group_eco.toml --only
 timing,electrical,frozen,routing,antenna,placement -j 4``.

@@ -131,7 +131,8 @@ Sign-off of the final run
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/voltri_group.toml -j 6`` on the final database
-(lines as printed in ``runs/signoff/voltri_group.txt``). Every check that
+(lines as printed in ``runs/signoff/voltri_group.txt`` up to commit 0bef25e;
+the file now holds the base run of the 52% outline). Every check that
 ended passed except two:
 
 * ``electrical``: one pin over the slew limit at slow, in both modes::
