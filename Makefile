@@ -6,6 +6,10 @@ BUILD := build
 NUM_CORES ?= 8
 export NUM_CORES
 
+# Tracked files take the date of their last commit, so that a build folder
+# kept from an earlier checkout is redone only where its sources changed
+CHECKOUT_DATES := $(shell bash scripts/checkout_dates.sh)
+
 .PHONY: all ci signoff handoff model count clean-build
 
 all: signoff

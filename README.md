@@ -103,3 +103,11 @@ package rumur), `make count` counts cells at first synthesis,
 group-eco` and `make top-eco` the ECOs on the routed databases (each after
 its level's sign-off run, whose extraction it reads), and `make
 group-abstract` writes the partition's views, one corner a session.
+
+Every `make` first sets each tracked file's date to that of the commit
+that last changed it (scripts/checkout_dates.sh). The flow compares dates,
+so a build folder kept from an earlier checkout is then not redone from
+synthesis unless the RTL changed. Its later stages compare only the results
+before them, so a stage whose script changed is redone by removing its
+results. Branches are merged with `--no-ff`, since a fast-forward brings in
+commits dated before a build made on the old sources.
