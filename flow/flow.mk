@@ -73,7 +73,7 @@ group-grt: flow-home
 group-final: flow-home
 	$(GROUP_ORFS) finish
 
-# Slew ECO on the routed partition, in a variant of its own so that the base
+# Slew and hold ECO on the routed partition, in a variant of its own so that the base
 # results stay as they are. It reads the base sign-off's extraction, so that
 # run comes first.
 GROUP_BASE = $(GROUP_WORK)/results/ihp-sg13g2/voltri_group/base
@@ -86,3 +86,16 @@ group-eco: flow-home $(GROUP_BASE)/6_final.odb
 		RUN_LOG_NAME_STEM=6_0_eco_slew ECO_BASE_RESULTS=$(GROUP_BASE) ECO_PARASITICS=$(GROUP_BASE_PARASITICS)
 	cp $(GROUP_ECO)/6_1_fill.sdc $(GROUP_ECO)/6_final.sdc
 	$(GROUP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# SRAM clocks against the registers that write and read each SRAM, on the
+# final partition and its sign-off extraction (make group-sram-clock
+# SRAM_CORNER=fast)
+SRAM_CORNER ?= slow
+SRAM_SPEF = $(if $(filter fast,$(SRAM_CORNER)),fast_1p32V_m40C,slow_1p08V_125C).spef
+GROUP_ECO_PARASITICS ?= $(VOLTRI_ROOT)/build/signoff/voltri_group_eco/parasitics
+
+.PHONY: group-sram-clock
+group-sram-clock: flow-home
+	$(GROUP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(VOLTRI_ROOT)/flow/common/report_sram_clock.tcl \
+		RUN_LOG_NAME_STEM=sram_clock_$(SRAM_CORNER) CHECK_STAGE=6_final CHECK_CORNER=$(SRAM_CORNER) \
+		CHECK_SPEF=$(GROUP_ECO_PARASITICS)/$(SRAM_SPEF) CHECK_SDC=$(VOLTRI_ROOT)/constraints/voltri_group.sdc

@@ -7,9 +7,9 @@ design = "designs/voltri_group.json"
 patience = 4
 
 # The base database passed the kit's extra rules (latch-up among them) in its
-# whole run, which took 4.4 hours. The ECO changes six drivers' masters and
-# no tap or well, so its runs check the main rules only, as a release of
-# over 10,000 cells does.
+# whole run, which took 4.4 hours. The ECO changes a few drivers' masters,
+# adds hold buffers in free sites and touches no tap or well, so its runs
+# check the main rules only, as a release of over 10,000 cells does.
 [decks]
 extra_rules = false
 
@@ -18,8 +18,8 @@ synth = "build/flow-group/results/ihp-sg13g2/voltri_group/base/1_2_yosys.v"
 odb = "build/flow-group/results/ihp-sg13g2/voltri_group/eco/6_final.odb"
 gds = "build/flow-group/results/ihp-sg13g2/voltri_group/eco/6_final.gds"
 
-# The ECO only sizes drivers, so everything but their masters and the wires
-# of their nets must match the base database.
+# The ECO sizes drivers and adds hold buffers, so everything but those cells
+# and the wires of their nets must match the base database.
 [frozen]
 start = "build/flow-group/results/ihp-sg13g2/voltri_group/base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement"]

@@ -1,4 +1,4 @@
-# Slew ECO on the routed partition
+# Slew and hold ECO on the routed partition
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -104,9 +104,7 @@ foreach entry $worst_first {
         $name $before [[$inst getMaster] getName] $net $share [lindex $entry 1]]
     lappend resized $inst
 }
-if {![llength $resized]} {
-    error "eco_slew: no SRAM input is within 20% of its slew limit"
-}
+puts "eco_slew: [llength $resized] SRAM input drivers resized"
 
 # A larger input pin loads the net ahead, which can feed another SRAM pin
 foreach {net driver} $sram_nets {
@@ -115,21 +113,6 @@ foreach {net driver} $sram_nets {
     }
 }
 
-# A stronger driver shortens the SRAM's write inputs, which are timed for
-# hold against its early clock. The ECO stops rather than repair hold.
-foreach inst $resized {
-    set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] 0]
-    set path [find_timing_paths -path_delay min -through $output]
-    if {$path eq ""} {
-        error "eco_slew: no hold path through [get_full_name $output]"
-    }
-    set slack [get_property $path slack]
-    puts [format "eco_slew: hold through %s %.3f ns" [get_full_name $output] $slack]
-    if {$slack < 0} {
-        error "eco_slew: the resized [$inst getName] misses hold"
-    }
-}
-report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 
 # Global routing as the flow set it up
@@ -138,11 +121,32 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 
-# Only the resized cells may move. Every other placed cell stays LOCKED,
-# through the antenna repair as well, so that its diodes move nothing.
+# Hold on the extraction
+# The SRAMs' write and read-address inputs need about 0.9 ns of hold at
+# slow, and the flow repaired them on its own estimates. What the
+# extraction shows beyond those, and any input that a stronger driver
+# above shortened, gets hold buffers here.
+set existing {}
+foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+}
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set changed $resized
+foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+        lappend changed $inst
+    }
+}
+puts "eco_slew: [expr {[llength $changed] - [llength $resized]}] cells added by hold repair"
+report_worst_slack -min -digits 3
+
+# Only the resized and added cells may move. Every other placed cell stays
+# LOCKED, through the antenna repair as well, so that its diodes move
+# nothing.
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -156,8 +160,8 @@ foreach inst $resized place $places {
     }
 }
 
-# Every wire on a resized cell's pins is routed again
-foreach inst $resized {
+# Every wire on a resized or added cell's pins is routed again
+foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
