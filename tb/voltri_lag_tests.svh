@@ -1719,7 +1719,9 @@
     int c3 = b3 % NUM_MEMBERS, m3 = (b3 + 3) % NUM_MEMBERS;
     int offsets [6][NUM_GROUPS] = '{'{0, 1, 2, 3}, '{0, 2, 4, 6}, '{0, 3, 6, 9}, '{0, 0, 0, 0},
                                     '{3, 2, 1, 0}, '{0, 1, 3, 6}};
-    int q1 = queue_of(1, 0), q2 = queue_of(2, 0);
+    int q1 = queue_of(1, 0), q2 = queue_of(2, 0), q3 = queue_of(3, 0);
+    int b5 = 13, b6 = 28;
+    vl_flow busy_flow, failed_flow;
 
     configure_ports(12'h900);
 
@@ -1798,6 +1800,42 @@
     wait_frames(list, 1000);
     cnt_moves++;
     check_table_entry(b4, m4, 0, 0, 0, "lookup after the completions");
+
+    // Member 0 is failed and partition 1 has three frames in flight on
+    // member 1. A lookup of a bucket on member 0 moves the entry to member 1
+    // and is refused there, and the move stays. The frame leaves on member 1
+    // after a completion, and the entry goes back at the first lookup after
+    // member 0 returns.
+    note("failover onto a member where the partition has three frames in flight");
+    link_up[0] = 1'b0;
+    wait_member_state(0, 1);
+    up_mode[1] = READY_LOW;
+    busy_flow = raw_flow(1, 3, b5);
+    failed_flow = raw_flow(1, 3, b6);
+    list.delete();
+    for (int i = 0; i < MAX_IN_FLIGHT; i++) begin
+      list.push_back(send(1, 3, busy_flow, 200));
+      give_queue_credit(1, q3, list[i].cells);
+    end
+    later = '{send(1, 3, failed_flow, 100)};
+    later[0].member_override = 1;
+    later[0].member = 1;
+    give_queue_credit(1, q3, later[0].cells);
+    wait_arrived(later);
+    run_cycles(150);
+    check_table_entry(b5, 1, 0, 0, MAX_IN_FLIGHT, "three frames in flight");
+    check_table_entry(b6, 1, 1, 0, 0, "failover refused");
+    if (later[0].state != FS_QUEUED) fail("a fourth frame of one partition went to member 1");
+    up_mode[1] = READY_ALWAYS;
+    wait_idle();
+    check_table_entry(b6, 1, 1, 0, 0, "sent on the new member");
+    link_up[0] = 1'b1;
+    wait_member_state(0, 0);
+    later = '{send(1, 3, failed_flow, 100)};
+    give_queue_credit(1, q3, later[0].cells);
+    wait_frames(later, 1000);
+    cnt_moves += 2;
+    check_table_entry(b6, 0, 0, 0, 0, "lookup after member 0 returned");
 
     // Lookups of one bucket from every partition, zero to nine cycles apart,
     // with TABLE accesses behind them.
