@@ -1654,11 +1654,15 @@
 
   // Every queue of every partition asks for the bucket of its own head
   // frame. The buckets have an even number of ones, and each moves to
-  // member (b mod 4) xor 3, which no bucket one bit away is on.
+  // member (b mod 4) xor 3, which no bucket one bit away is on. In the
+  // first round the queues' lookups meet. In the second the frames of a
+  // partition end 80 cycles apart, so each request leaves an idle scheduler.
   task queue_buckets();
     int buckets[$];
     int even = 0;
+    vl_flow flows[$];
     vl_frame list[$];
+    longint start;
     for (int b = 1; b < NUM_BUCKETS; b++)
       if ($countones(b) % 2 == 0) begin
         if (even % 3 == 0) buckets.push_back(b);
@@ -1667,14 +1671,26 @@
     for (int g = 0; g < NUM_GROUPS; g++)
       for (int q = 0; q < NUM_QUEUES; q++) begin
         int b = buckets[g * NUM_QUEUES + q];
-        vl_flow flow = class_flow(g, q / NUM_TC, q % NUM_TC, b);
+        flows.push_back(class_flow(g, q / NUM_TC, q % NUM_TC, b));
         reg_write(table_reg(b), 32'((b % NUM_MEMBERS) ^ 3));
         table_member[b] = (b % NUM_MEMBERS) ^ 3;
-        list.push_back(send(g, q / NUM_TC, flow, MIN_FRAME));
+        list.push_back(send(g, q / NUM_TC, flows[$], MIN_FRAME));
         give_queue_credit(g, q, list[$].cells);
       end
     wait_frames(list, 3000);
     cnt_moves += list.size();
+
+    list.delete();
+    for (int g = 0; g < NUM_GROUPS; g++)
+      for (int q = 0; q < NUM_QUEUES; q++) give_queue_credit(g, q, frame_cells(MIN_FRAME));
+    wait_credit_sent();
+    start = cycle + 4;
+    for (int g = 0; g < NUM_GROUPS; g++)
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        port_start_at[g][q / NUM_TC] = start + 160 * (q / NUM_TC);
+        list.push_back(send(g, q / NUM_TC, flows[g * NUM_QUEUES + q], MIN_FRAME));
+      end
+    wait_frames(list, 3000);
   endtask
 
   // With every link down each lookup is refused, and no completion comes,
