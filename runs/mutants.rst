@@ -1,12 +1,14 @@
-Mutants of voltri_group
-=======================
+Mutants of voltri_group and voltri_lag
+======================================
 
-The sign-off command's mutants check draws 30 mutants over the partition's
-RTL and 20 more in its control logic, runs the top-level bench and any extra
+The sign-off command's mutants check draws 30 mutants over a level's RTL
+and 20 more in its control logic, runs the top-level bench and any extra
 bench on each and asks that 85% and 70% of them make a run fail. With the
 bench of the RTL freeze the partition stood at 24 of 30 (80%) and 20 of 20.
 Six of the 30 survived: 10, 16, 20, 23, 24 and 30. A longer fill of the
 ``errors`` run catches 24, and a bench of the partition alone catches 16.
+The top stood at 29 of 30 and 19 of 20, and two more cases in the ``table``
+run now catch its survivor 29 and its mutant 2.
 
 Mutant 24
 ---------
@@ -93,8 +95,8 @@ also fails in mid-traffic, where lane 1 holds a word of the frame::
     CHECK FAILED cycle 482: outputs not 0 at edge 1 with rst_n low:
     eg_data 00000000000000004c99808400000000
 
-Results
--------
+Results with the reset bench
+----------------------------
 
 The figures before and after the change for mutant 24 came from these runs::
 
@@ -159,12 +161,168 @@ passed from three random starts and from all ones. The mutants run took
 160 s and the coverage run 40 s. Gate-level simulation was not run at the
 top, which has no final netlist yet.
 
+Mutant 29 of the top
+--------------------
+
+Mutant 29 of the top's draw clears bit 0 of the failover target where the
+modify stage of ``vl_member_table`` picks the in-flight flag for step 5
+(rtl/top/vl_member_table.sv line 332). A lookup that fails over to member 1
+then tests the partition's frames on member 0, and one to member 3 those on
+member 2. It shows when a failover lands on an odd member on which the
+partition already has three frames in flight and has fewer on the member
+below it. No run built that case.
+
+Interface of VOLTRI-LAG, section "Member table and failover", gives the
+outcome in steps 4 and 5. The entry moves to the next member that is up,
+with the failed member as its pending target, and the lookup is refused when
+the partition has three frames in flight there, the move staying. The
+``table`` run now builds that case after its section on pending moves.
+Member 0's link falls with nothing in flight, member 1's MAC is held not
+ready, and partition 1 sends three 200-byte frames of bucket 13 (member 1)
+and then a 100-byte frame of bucket 28 (member 0), all from one queue. After
+150 cycles ``TABLE[13]`` must show three frames in flight, ``TABLE[28]``
+member 1 with a move pending to member 0 and no frame in flight, and the
+last frame must still wait. Once the MAC is ready again the four frames
+leave on member 1, ``TABLE[28]`` keeps its pending move, and after member 0
+returns the next frame of bucket 28 completes the move and leaves on member
+0. The section adds 1,178 cycles.
+
+With the mutant the lookup reads partition 1's count on member 0, which is
+0, and grants a fourth frame. The partition's lane has room for three, so a
+waiting entry is overwritten and one frame leaves twice. From
+build/so-mut-top-after/mutants/runs/29.log::
+
+    CHECK FAILED cycle 4955: failover refused: TABLE[28] (00000470) reads
+    00000025, expected 00000005
+    CHECK FAILED cycle 5113: member 1 sent frame 1275068461 (group 1 port 3,
+    100 bytes, queue 6, bucket 28), which is FS_DELIVERED
+
+The same failure was seen first on a copy of the RTL with line 332
+changed, built outside the repository without assertions, as the mutants
+check builds it. With assertions the arbiter's own check of three frames in
+flight stops the run at the fourth grant.
+
+Mutant 2 of the top
+-------------------
+
+The run above catches 29 but leaves mutant 2, which the freeze bench had
+caught. Mutant 2 inverts bit 2 at the output of the head-bucket register of
+queue 3 in ``u_group3`` (rtl/group/vg_queue_manager.sv line 261). The
+register holds its value through that output, so the bit toggles in every
+cycle while the head frame waits, and the request carries the frame's
+bucket or its neighbour four away depending on how long the frame waited.
+The freeze bench caught it only by chance, when a random flow of bucket 31
+in the ``table`` run's refusal rounds asked for bucket 27, one that the run
+had moved. The new section draws more random numbers ahead of those rounds,
+so their flows changed.
+
+The ``table`` run's first section already asks every queue of every
+partition for the bucket of its own head frame, with buckets that no bucket
+one bit away shares a member with. Its lookups meet, so how long each frame
+waits depends on the others. A second round now sends one more frame on
+each of those flows, with the credit in place first and the eight frames of
+a partition ending 80 cycles apart, so each request leaves an idle
+scheduler three edges after its frame joins. With the mutant, from
+build/so-mut-top-final/mutants/runs/2.log::
+
+    CHECK FAILED cycle 1919: frame 1275068476 (group 3 port 1, 60 bytes,
+    queue 3, bucket 165) left on member 1, expected member 2
+
+The round adds 624 cycles, and the ``table`` run now takes 12,987 cycles
+against 11,185 before both changes.
+
+Results
+-------
+
+We ran the function checks of both levels before the changes, after the
+first, and after both, and then coverage of both levels and the mutants of
+both ECO configurations::
+
+    signoff run signoff/voltri_group.toml --only design,bench,mutants -j 3 --out build/so-mut-group
+    signoff run signoff/voltri_lag.toml --only design,bench,mutants -j 3 --out build/so-mut-top
+    signoff run signoff/voltri_lag.toml --only design,bench,mutants -j 3 --out build/so-mut-top-after
+    signoff run signoff/voltri_group.toml --only design,bench,mutants -j 3 --out build/so-mut-group-after
+    signoff run signoff/voltri_lag.toml --only design,bench,mutants -j 3 --out build/so-mut-top-final
+    signoff run signoff/voltri_group.toml --only design,bench,mutants -j 3 --out build/so-mut-group-final
+    signoff run signoff/voltri_group.toml --only coverage -j 3 --out build/so-cov-group-final
+    signoff run signoff/voltri_lag.toml --only coverage -j 3 --out build/so-cov-top-final
+    signoff run signoff/voltri_group_eco.toml --only mutants -j 3 --out build/so-mut-group-eco
+    signoff run signoff/voltri_lag_eco.toml --only mutants -j 3 --out build/so-mut-top-eco
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and draw
+     - before (so-mut-group, so-mut-top)
+     - failover case (so-mut-group-after, so-mut-top-after)
+     - both cases (so-mut-group-final, so-mut-top-final)
+   * - ``voltri_group``, all
+     - 26 of 30 (86.7%)
+     - 26 of 30 (86.7%)
+     - 26 of 30 (86.7%)
+   * - ``voltri_group``, all, own bench alone
+     - 25 of 30 (83.3%)
+     - 25 of 30 (83.3%)
+     - 25 of 30 (83.3%)
+   * - ``voltri_group``, control
+     - 20 of 20
+     - 20 of 20
+     - 20 of 20
+   * - ``voltri_lag``, all
+     - 29 of 30 (96.7%), survivor 29
+     - 29 of 30 (96.7%), survivor 2
+     - 30 of 30
+   * - ``voltri_lag``, control
+     - 19 of 20 (95%), survivor 97
+     - 19 of 20 (95%), survivor 97
+     - 19 of 20 (95%), survivor 97
+
+The partition's survivors are 10, 20, 23 and 30 in all three runs. Its draw
+has no mutant in the top's RTL, and the new cases did not move any of its
+verdicts. Every run of the design's bench passed in all six runs, and the
+mutants check passed in each. The ECO configurations differ from the base
+ones only in their databases, decks and frozen checks, and their mutants
+runs give the same verdicts: 26 of 30 and 20 of 20 for the partition, with
+the same four survivors and 25 of 30 by its own bench, and 30 of 30 and 19
+of 20 for the top.
+
+Coverage stays at 100% of lines and branches on both levels, 1,042 lines
+and 361 branches in the partition (the design's bench alone reaching the
+same, as the run notes) and 1,775 lines and 636 branches in the top.
+Gate-level simulation was not run on the changed bench. The ``table`` run
+is the only one that changed, and the other ten runs are as before.
+
+Release
+-------
+
+``signoff help function`` says that an ``[[extra_bench]]`` counts for the
+coverage and mutants checks but not at a release, and every partition
+mutants run above notes that 83.3% "by the design's own bench alone" is
+"what binds at a release". That is still so with signoff 1.6d. At a release
+the partition's mutants check is therefore judged on the top-level bench
+alone, which catches 25 of 30 (83.3%) against the bar of 26 (85%), so a
+release of the partition fails that check. Its control draw, 20 of 20, and
+its coverage pass on the design's bench alone.
+
+No case in the top-level bench can close the gap. It sees the partition
+only through the top's ports, and of the five mutants it misses, 16 shows
+only at the partition's own pins (the top stores ``eg_data`` only with
+``eg_valid``) and the other four show at no port at all (below). The
+figure rises only if the partition's own bench becomes one whose ``dut`` is
+``voltri_group``, in the design file of the partition, and that bench
+catches 26 of the 30 by itself. It would have to carry the traffic,
+configuration, credit and completion checks that the top-level bench makes
+now, as well as the reset checks of the reset bench. A proof of any of the
+four survivors within the check's time would also do it, since a proved
+mutant is replaced. The top has no extra bench, so its figures bind at a
+release as they stand.
+
 Survivors left
 --------------
 
-The four survivors of ``signoff run signoff/voltri_group.toml --only
-mutants --out build/so-rb-group-mut -j 4`` change no value that a port of
-the partition or of ``voltri_lag`` shows, so no run can catch them.
+No sequence at any port can show the five survivors below, so no bench can
+catch them. The first four are the partition's (build/so-mut-group-final),
+the last is in the top's control draw (build/so-mut-top-final).
 
 .. list-table::
    :header-rows: 1
@@ -173,21 +331,52 @@ the partition or of ``voltri_lag`` shows, so no run can catch them.
      - change
      - why no port shows it
    * - 10
-     - the clock gate of the info rows of cells 16 to 31 opens on the
-       falling edge
-     - The rows are written half a cycle early with the same data. A row is
-       read only for a frame that joined its queue in an earlier cycle,
-       never in the cycle it is written.
+     - the clock gate of the info rows of cells 16 to 31 takes the inverted
+       clock
+     - The kit's gate latches its enable while its clock pin is low, so it
+       now latches during the high half of ``clk`` and its output rises at
+       the falling edge. The enable, row select and data all come from
+       flip-flops, so the row is written half a cycle early with the value
+       that the rising edge would write. A row is read only for the frame
+       that ``next_frame`` names at a head reload, and that link is written
+       at the same edge as the frame's info row. A reload reads the link
+       one edge later at the earliest and the info row one edge after
+       that, so both designs hold the same row whenever it is read.
    * - 20
      - ``frame_runt`` of port 0 is not reset
-     - The parser writes it at every frame's last byte, and the writer reads
-       it only with that frame's last word, two or more cycles later.
+     - The parser writes it at every byte with ``valid`` and ``last``, at
+       the edge where the packer stores that frame's last word. The writer
+       reads it only at the edge after it takes a word with ``last``, two or
+       more edges later. The parser, the packer and the writer are cleared
+       by reset registers that copy ``rst_n`` on the same edge (or all take
+       ``rst_n`` in test mode), so after a reset no last word is left in the
+       packer or the writer, and every last word read follows a write.
    * - 23
-     - bit 2 of every next ``block_timer`` value is inverted
-     - The timer loads 59 instead of 63 and steps from x to (x - 1) xor 4.
-       It first reaches 0 after 63 steps, in the same cycle as the plain
-       count, and blocking ends only there or at a completion.
+     - bit 2 of every next ``block_timer`` value is inverted, held values
+       included
+     - A refusal sets ``blocked`` and loads 59 instead of 63. The timer then
+       steps from x to (x - 1) xor 4 and first reaches 0 after 63 steps, at
+       the same edge as the true count. ``blocked`` is cleared only there or
+       at a completion, so it is the same in every cycle. While the queue is
+       not blocked the timer runs through 4, 7, 2, 5 and 0, which only that
+       clear reads.
    * - 30
-     - bit 0 of ``read_count`` is cleared while it holds
-     - ``read_count`` is read only in the cycle after a pick, when it has
-       just been loaded.
+     - bit 0 of ``read_count`` is cleared while no row is picked
+     - ``read_count`` is loaded at every pick and copied to ``data_count``
+       and ``row_count`` on the next two edges. These are used only with
+       ``data_valid`` or ``row_valid`` (the lane clock gates, the write
+       position, the stored count and the row's last word), which follow
+       the pick by the same two and three edges, so they always see the
+       count loaded at that pick. In test mode every gate is open and the
+       held count picks which lane entries take the idle row, but there the
+       lane and link rows of the unmodified design take other units' writes
+       too, so no frame is carried in test mode.
+   * - 97 (control)
+     - ``sw_member`` loads in every state but ``DECODE`` instead of in
+       ``DECODE``
+     - ``req_wdata`` is loaded as an access enters ``DECODE`` and holds
+       until the access ends. The mutant copies it one edge later, at the
+       end of the first ``TABLE`` cycle. The table samples ``sw_member``
+       only when its stage 1 takes the access, which needs ``sw_pending``,
+       set at that same edge from the registered ``sw_start``, so both
+       designs hand the table the same member.

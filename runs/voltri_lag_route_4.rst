@@ -170,8 +170,8 @@ is signed off:
 
 The whole run took 25 minutes (runs/signoff/voltri_group_eco.txt). Its
 mutants check counts the partition's reset bench (run record "Mutants of
-voltri_group"). The base database had a run of its timing alone
-(``signoff run signoff/voltri_group.toml --only parasitics,timing``):
+voltri_group and voltri_lag"). The base database had a run of its timing
+alone (``signoff run signoff/voltri_group.toml --only parasitics,timing``):
 setup +0.477 ns, hold +0.014 ns, and no slew pin over, so the base's two
 slew rows left signoff/pending. The slew ECO upsized three drivers of SRAM
 input nets. The base was not given a whole sign-off run, whose DRC with the

@@ -25,7 +25,7 @@ partition's abstract are estimates.
 | bench, every run at both levels | pass | 14 of 14 pass | sign-off runs of the partition and the top ECO (runs/signoff/voltri_group_eco.txt, voltri_lag_eco.txt) |
 | `ingress_accept_pct`, `uplink_words_per_cycle_pct` | 100, 100 | 100, 100 | bench workload run |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | runs/coverage.rst |
-| mutants caught, all / control | 85% / 70% | partition 26 of 30 (87%) and 20 of 20, with its reset bench; top 97% and 95% | sign-off runs, runs/mutants.rst |
+| mutants caught, all / control | 85% / 70% | partition 26 of 30 (87%) and 20 of 20 with its reset bench, 25 of 30 (83.3%) by the top-level bench alone, which binds at a release; top 30 of 30 and 19 of 20 (95%) | `signoff run --only design,bench,mutants` on both levels, runs/mutants.rst |
 | gate-level bench, synthesized and final netlists | pass | 22 of 22 at both levels | sign-off runs of the partition and the top ECO |
 | no control output unknown after reset (R5) | none | none | `make xcheck`, runs/xcheck.rst |
 | scan shift through every chain | pass | partition netlist: 4 chains, 10,065 flops, pass; flat top: 20 chains, 48,176 flops (4 x 10,065 in the partitions, 7,916 in the top), pass | `make scan-sim-group`, `make scan-sim-top`, runs/scan.rst |
