@@ -104,8 +104,19 @@ reads, so the writer never waits for the reader.
 The 512x32 SRAM's clock-to-output is 6.63 ns at the slow corner, about
 6.96 ns with the 5% derate. With 0.24 ns of uncertainty and about 0.3 ns of
 setup, that leaves about 0.5 ns of wire and skew, so every DOUT bit is
-captured by a flip-flop at its own pin, on the SRAM's own leaf of the clock
-tree, and the word multiplexer follows the capture registers.
+captured by a flip-flop at its own pin, and the word multiplexer follows
+the capture registers.
+
+The capture flip-flops sit behind the capture clock gate, while the SRAM
+runs on the free clock, so the SRAM gets a leaf buffer of its own. It is
+fed from the gate's own clock net through a chain of ``sg13g2_buf_1``
+stages, about 0.09 ns each, that is sized after the tree is built until the
+SRAM's clock arrives with the mean of its capture flip-flops at the slow
+corner. The read path then sees no clock skew, and the registers that write
+the SRAM are clocked a few tenths of a nanosecond after it. A chain of the
+same cells tracks the gate and its small tree across corners. The SRAM's
+input hold time is long (about 0.9 ns at slow), so the writes need hold
+buffers, which the flow's and the ECO's hold repair add.
 
 Member FIFOs
 ------------
@@ -238,9 +249,12 @@ resistance and read about 0.1 ns late.
 
 The tree builder gives macro clock pins a tree of their own, two buffers
 deep, which reached the member table's SRAM 1.5 ns before the registers
-around it. The SRAM's clock pins are therefore moved onto the registers'
-tree after it is built, each to a leaf buffer beside the nearest register
-leaf, as the partition's SRAMs share the leaf of their capture registers.
+around it. The SRAM's two clock pins are therefore moved together onto the
+registers' tree after it is built, to the nearest register leaf with room
+for them or to one leaf buffer of their own fed from the net above such a
+leaf, so that they arrive with the registers around the table. Its 16
+capture flip-flops are fixed in the rows at their DOUT pins until global
+placement is done.
 
 ``axil_clk`` is ``clk`` through a ``voltri_clock_gate`` whose enable toggles
 every cycle. The divider flip-flop is reset by the AXI reset, and both reset

@@ -76,6 +76,55 @@ proc place_capture_flops {macro halo pins_on_top} {
     return [llength $flops]
 }
 
+# Put the capture flops of a macro whose pins face east each in the row at
+# its pin's height, just beyond the halo, and fix them there. Flops whose
+# pins share a row stand side by side.
+proc place_capture_flops_east {macro halo} {
+    set block [ord::get_db_block]
+    set box [$macro getBBox]
+    set start [expr {[$box xMax] + round($halo * [$block getDbUnitsPerMicron])}]
+    set used {}
+    set count 0
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        foreach load [[$iterm getNet] getITerms] {
+            set inst [$load getInst]
+            if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D" ||
+                ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+                continue
+            }
+            # The first row east of the macro at the pin's height
+            set chosen ""
+            foreach row [$block getRows] {
+                set row_box [$row getBBox]
+                if {[$row_box yMin] <= $pin_y && [$row_box yMax] > $pin_y && [$row_box xMax] > $start &&
+                    [$row_box xMin] >= [$box xMax] &&
+                    ($chosen eq "" || [$row_box xMin] < [[$chosen getBBox] xMin])} {
+                    set chosen $row
+                }
+            }
+            if {$chosen eq ""} {
+                error "capture: no row beside the pin [[$iterm getMTerm] getName] of [$macro getName]"
+            }
+            lassign [$chosen getOrigin] row_x row_y
+            set site [[$chosen getSite] getWidth]
+            set x [expr {$row_x + ((max($start, $row_x) - $row_x + $site - 1) / $site) * $site}]
+            if {[dict exists $used $row_y]} {
+                set x [dict get $used $row_y]
+            }
+            $inst setOrient [$chosen getOrient]
+            $inst setLocation $x $row_y
+            $inst setPlacementStatus FIRM
+            dict set used $row_y [expr {$x + [[$inst getMaster] getWidth]}]
+            incr count
+        }
+    }
+    return $count
+}
+
 # Let the flow's legalizer and repair move the capture flops again
 proc release_capture_flops {} {
     set count 0
@@ -84,8 +133,11 @@ proc release_capture_flops {} {
             continue
         }
         foreach entry [capture_flops $macro] {
-            [lindex $entry 1] setPlacementStatus PLACED
-            incr count
+            set inst [lindex $entry 1]
+            if {[$inst getPlacementStatus] eq "FIRM"} {
+                $inst setPlacementStatus PLACED
+                incr count
+            }
         }
     }
     return $count

@@ -96,11 +96,11 @@ puts "clock_post: $moved registers moved from upper tree levels to leaf nets, $b
 # Member table SRAM on the register tree
 # The tree builder gives macro clock pins a tree of their own, two buffers
 # deep, which reached the table SRAM 1.5 ns before the registers around it
-# (flat skew -2.4 ns on the paths into the SRAM). Each clock pin moves to
-# the nearest leaf of the registers' tree that has room and stands within
-# 100 um, or else to a leaf buffer of its own fed from the net above the
-# nearest leaf, so that it arrives with the registers. The emptied buffers
-# are removed.
+# (flat skew -2.4 ns on the paths into the SRAM). Its clock pins move
+# together to the nearest leaf of the registers' tree that has room for
+# them and stands within 100 um, or else to one leaf buffer of their own
+# fed from the net above the nearest leaf whose net has room, so that they
+# arrive with the registers. The emptied buffers are removed.
 set register_leaves {}
 foreach root $::clock_roots {
   set pending [list [$block findNet $root]]
@@ -130,12 +130,17 @@ foreach root $::clock_roots {
     }
   }
 }
+set fanout_limit 8
 set macro_pins 0
+set macro_buffers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [$master getName] eq "voltri_group"} {
     continue
   }
+  set clock_pins {}
+  set sum_x 0
+  set sum_y 0
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
       continue
@@ -144,47 +149,78 @@ foreach inst [$block getInsts] {
     if {!$found} {
       error "clock_post: no shape for [$inst getName]/[[$iterm getMTerm] getName]"
     }
-    set best NULL
-    set nearest NULL
-    dict for {leaf pins} $register_leaves {
-      set driver [[$leaf getFirstOutput] getInst]
-      lassign [$driver getLocation] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$nearest eq "NULL" || $distance < $nearest_distance} {
-        set nearest $driver
-        set nearest_distance $distance
-      }
-      if {$pins > $::env(CTS_CLUSTER_SIZE) || $distance > 100 * $dbu} {
-        continue
-      }
-      if {$best eq "NULL" || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
-    }
-    if {$nearest eq "NULL"} {
-      error "clock_post: no register leaf for [$inst getName]"
-    }
-    set name "[$inst getName]/[[$iterm getMTerm] getName]"
-    if {$best ne "NULL"} {
-      $iterm disconnect
-      $iterm connect $best
-      dict incr register_leaves $best
-      puts [format "clock_post: %s moved to %s" $name [$best getName]]
-    } else {
-      set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_macro_$macro_pins]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block clknet_macro_$macro_pins]
-      $net setSigType CLOCK
-      $iterm disconnect
-      [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-      [$buffer findITerm X] connect $net
-      $iterm connect $net
-      puts [format "clock_post: %s on a leaf buffer of its own beside %s" $name [$nearest getName]]
-    }
-    incr macro_pins
+    lappend clock_pins $iterm
+    incr sum_x $x
+    incr sum_y $y
   }
+  if {![llength $clock_pins]} {
+    continue
+  }
+  set count [llength $clock_pins]
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+
+  # Leaves by distance from the pins
+  set ranked {}
+  dict for {leaf pins} $register_leaves {
+    set driver [[$leaf getFirstOutput] getInst]
+    lassign [$driver getLocation] leaf_x leaf_y
+    lappend ranked [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $leaf]
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  if {![llength $ranked]} {
+    error "clock_post: no register leaf for [$inst getName]"
+  }
+
+  # A leaf's pins count its driver too
+  set target NULL
+  foreach entry $ranked {
+    lassign $entry distance leaf
+    if {$distance > 100 * $dbu} {
+      break
+    }
+    if {[dict get $register_leaves $leaf] + $count <= $::env(CTS_CLUSTER_SIZE) + 1} {
+      set target $leaf
+      break
+    }
+  }
+  if {$target ne "NULL"} {
+    foreach iterm $clock_pins {
+      $iterm disconnect
+      $iterm connect $target
+    }
+    dict incr register_leaves $target $count
+    puts [format "clock_post: %d clock pins of %s moved to %s" $count [$inst getName] [$target getName]]
+  } else {
+    set upstream NULL
+    foreach entry $ranked {
+      set driver [[[lindex $entry 1] getFirstOutput] getInst]
+      set net [[$driver findITerm A] getNet]
+      if {[llength [$net getITerms]] - 1 < $fanout_limit} {
+        set upstream $net
+        set nearest $driver
+        break
+      }
+    }
+    if {$upstream eq "NULL"} {
+      error "clock_post: no net above a register leaf has room for the clock of [$inst getName]"
+    }
+    set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_macro_$macro_buffers]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_macro_$macro_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm X] connect $net
+    foreach iterm $clock_pins {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr macro_buffers
+    puts [format "clock_post: %d clock pins of %s on a leaf buffer of their own, fed from %s" \
+      $count [$inst getName] [$upstream getName]]
+  }
+  incr macro_pins $count
 }
 set removed 1
 while {$removed} {
@@ -242,5 +278,24 @@ unset_case_analysis $test_ports
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
+
+# Table clock against its capture flops
+source [file join [file dirname [info script]] .. common capture.tcl]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_2P_256x16* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set total 0.0
+  set flops [capture_flops $inst]
+  foreach entry $flops {
+    set pin [get_pins -of_objects [get_cells [[lindex $entry 1] getName]] -filter "name == CLK"]
+    set total [expr {$total + [pin_arrival $pin slow]}]
+  }
+  set sram [pin_arrival [get_pins -of_objects [get_cells [$inst getName]] -filter "name == A_CLK"] slow]
+  puts [format "clock_post: table SRAM clock at %.3f ns, its %d capture flops at %.3f ns (slow)" \
+    [expr {$sram * 1e9}] [llength $flops] [expr {$total / [llength $flops] * 1e9}]]
+}
 
 source [file join [file dirname [info script]] report_stage.tcl]

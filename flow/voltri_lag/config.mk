@@ -87,7 +87,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_DIR)/pins.tcl
 export TOP_MACRO_HALO = 10
 export MACRO_PLACE_HALO = $(TOP_MACRO_HALO) $(TOP_MACRO_HALO)
-export TAPCELL_TCL = $(COMMON_DIR)/cut_rows.tcl
+export TAPCELL_TCL = $(TOP_DIR)/capture.tcl
 export PRE_PDN_TCL = $(TOP_DIR)/scan_replace.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_DIR)/feeds.tcl
@@ -101,6 +101,12 @@ export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place_legalize.tcl
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
+# The fourth routed top kept slew misses at the table SRAM's address pins
+# (0.665 ns against 0.595 ns) and an input buffer at 330 fF against 300 fF,
+# which repair to the bare limits left for the routed wire. Repair aims 20%
+# beyond them, as in the partition.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # improve_placement moved cells next to the table into rows that end at the
 # arm's edge, onto the partitions (DPL-0033, 657 cells out of rows), so the

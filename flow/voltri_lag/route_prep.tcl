@@ -87,9 +87,13 @@ puts "route_prep: $removed chained rebuffers removed"
 # A few nets join the receive registers in an outer channel to logic in
 # the arm. The partitions block Metal1 to TopMetal1, and the router left
 # these nets straight across them, over tiles without capacity, instead of
-# around. Each gets two buffers in the middle channel, one at each end, so
-# that its far pins are reached along the channels: up or down the arm or
-# the outer channel, then across the middle channel.
+# around. Each gets two buffers in a channel across the column, one at each
+# end, so that its far pins are reached along the channels: up or down the
+# arm, across, then up or down the outer channel. The channel is the one
+# nearest the far pins. Through the middle channel alone, a scan net to a
+# receive register north of a partition's receive pins ran up the outer
+# channel past those pins' wires, and the router left it with 8 shorts
+# against the partition (fourth top, feed_5_far_net).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -112,7 +116,8 @@ foreach inst [$block getInsts] {
     set middle_low [expr {max($middle_low, [$box yMax])}]
   }
 }
-set middle_y [expr {($middle_low + $middle_high) / 2}]
+set channels [list [expr {($middle_low + $middle_high) / 2}] \
+  [expr {([$die yMin] + $column_low) / 2}] [expr {($column_high + [$die yMax]) / 2}]]
 set feed_master [[ord::get_db] findMaster sg13g2_buf_8]
 
 proc pin_x {object} {
@@ -152,7 +157,7 @@ foreach net [$block getNets] {
     continue
   }
   dict for {low high} $columns {
-    # The channel of each side of the column, in the middle channel
+    # Each side of the column, in the channel across it
     set west_x [expr {$low / 2}]
     set east_x [expr {$high + 5 * $dbu}]
     if {$low > [$die xMax] / 2} {
@@ -174,15 +179,29 @@ foreach net [$block getNets] {
     if {![llength $far]} {
       continue
     }
+    set far_y 0.0
+    foreach iterm $far {
+      set box [$iterm getBBox]
+      set far_y [expr {$far_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $far]}]
+    }
+    set channel_y ""
+    foreach y $channels {
+      if {$channel_y eq "" || abs($y - $far_y) < abs($channel_y - $far_y)} {
+        set channel_y $y
+      }
+    }
+    set channel_y [expr {int($channel_y)}]
     set near_x [expr {$driver_west ? $west_x : $east_x}]
     set far_x [expr {$driver_west ? $east_x : $west_x}]
-    lassign [add_feed feed_${crossing}_near $feed_master $net $near_x $middle_y] near near_net
-    lassign [add_feed feed_${crossing}_far $feed_master $near_net $far_x $middle_y] far_buffer far_net
+    lassign [add_feed feed_${crossing}_near $feed_master $net $near_x $channel_y] near near_net
+    lassign [add_feed feed_${crossing}_far $feed_master $near_net $far_x $channel_y] far_buffer far_net
     foreach iterm $far {
       $iterm disconnect
       $iterm connect $far_net
     }
     lappend feeds $near $far_buffer
+    puts [format "route_prep: %s led around a partition at y %.1f um to %d pins" [$net getName] \
+      [expr {$channel_y / double($dbu)}] [llength $far]]
     incr crossing
     break
   }
@@ -190,7 +209,7 @@ foreach net [$block getNets] {
 foreach inst $feeds {
   $inst setDoNotTouch 1
 }
-puts "route_prep: $crossing nets led around the partitions through the middle channel"
+puts "route_prep: $crossing nets led around the partitions"
 
 # Antenna diodes at the partition edges
 # The partition's abstract has no antenna values, so the router cannot see
