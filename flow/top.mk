@@ -86,8 +86,17 @@ top-place: top-floorplan
 # Each stage restarts from the database of the stage before it. Plain
 # ORFS targets would rerun every stage whose hook scripts are newer than
 # its database, from the floorplan on.
+# Hold is then repaired at each corner alone and in each sign-off mode,
+# because with both corners loaded the flow's repair leaves out the paths
+# between clk and axil_clk (flow/voltri_lag/eco_hold.tcl).
 top-cts: flow-home
 	$(TOP_ORFS) do-cts
+	for step in fast:func fast:shift slow:func slow:shift; do \
+		corner=$${step%%:*}; mode=$${step#*:}; \
+		$(TOP_ORFS) CORNERS=$$corner run RUN_SCRIPT=$(TOP_ROOT)/flow/voltri_lag/eco_hold.tcl \
+			RUN_LOG_NAME_STEM=4_2_hold_$${mode}_$$corner ECO_HOLD_MODE=$$mode ECO_HOLD_ROUTE=0 \
+			ECO_HOLD_INPUT=$(TOP_RESULTS)/4_cts.odb ECO_HOLD_SPEF= ECO_HOLD_OUTPUT=$(TOP_RESULTS)/4_cts.odb || exit 1; \
+	done
 
 top-grt: flow-home
 	$(TOP_ORFS) do-grt
@@ -164,6 +173,15 @@ CHECK_CORNER ?= slow
 top-corner:
 	$(call TOP_RUN, flow/voltri_lag/report_corner.tcl, timing_$(CHECK_STAGE)_$(CHECK_MODE)_$(CHECK_CORNER)) \
 		CHECK_STAGE=$(CHECK_STAGE) CHECK_MODE=$(CHECK_MODE) CHECK_CORNER=$(CHECK_CORNER) CHECK_SPEF=$(CHECK_SPEF)
+
+# The table SRAM's clock against the registers that write and read it, on
+# the top ECO's database and its sign-off extraction
+TOP_ECO_PARASITICS ?= $(TOP_ROOT)/build/signoff/voltri_lag_eco/parasitics
+.PHONY: top-sram-clock
+top-sram-clock: flow-home
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/common/report_sram_clock.tcl \
+		RUN_LOG_NAME_STEM=sram_clock_$(SRAM_CORNER) CHECK_STAGE=6_final CHECK_CORNER=$(SRAM_CORNER) \
+		CHECK_SPEF=$(TOP_ECO_PARASITICS)/$(SRAM_SPEF) CHECK_SDC=$(TOP_ROOT)/constraints/voltri_lag.sdc
 
 # Layers of the H-tree's routed wires
 top-clock-layers:

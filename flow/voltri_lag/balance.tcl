@@ -211,9 +211,10 @@ proc read_flow_sdc {} {
   # the slow corner's latency up to its gate at the fast corner too, so the
   # hold misses between it and clk are not real, and the delay cells that
   # hold repair put on them cost 2.4 ns of setup at the slow corner. Those
-  # paths are left out of hold repair. Sign-off times them one corner at a
-  # time. Paths within axil_clk, the AXI4-Lite inputs among them, see the
-  # same latency at both ends and stay in.
+  # paths are left out of hold repair here and repaired after the tree at
+  # each corner alone (eco_hold.tcl), as sign-off times them. Paths within
+  # axil_clk, the AXI4-Lite inputs among them, see the same latency at both
+  # ends and stay in.
   set_false_path -hold -from [get_clocks clk] -to [get_clocks axil_clk]
   set_false_path -hold -from [get_clocks axil_clk] -to [get_clocks clk]
 }
