@@ -13,3 +13,7 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 puts "guides: regions removed ahead of the resizer"
+
+# The table's capture flops may move again
+source [file join [file dirname [info script]] .. common capture.tcl]
+puts "guides: released [release_capture_flops] capture flops"
