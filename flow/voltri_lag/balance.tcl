@@ -1,4 +1,4 @@
-# Delays ahead of the roots of the top's own trees
+# Delays between the roots of the top's own trees and the trees
 # Each root's registers aim at the registers of the partitions: a partition
 # is clocked TOP_GROUP_INSERTION after its tap. The port stage and edge
 # roots of a partition aim at that partition, the core and the clock gates
@@ -82,65 +82,75 @@ proc mean_arrival {pins corner} {
   expr {$total / [llength $pins]}
 }
 
-# The delay cell that drives a root buffer, or NULL
+# Delays go between a root buffer and its tree, next to the tree's first
+# buffer. The root buffer ends a drawn net of the H-tree, whose fixed wire
+# lands on its input pin, so that net keeps its pins whatever the delays.
+
+# The delay cell that drives a root net, or NULL
 proc last_delay {root_net} {
-  set root [[[[ord::get_db_block] findNet $root_net] getFirstOutput] getInst]
-  set driver [[[$root findITerm A] getNet] getFirstOutput]
+  set driver [[[ord::get_db_block] findNet $root_net] getFirstOutput]
   if {$driver eq "NULL" || ![string match ${root_net}_delay* [[$driver getInst] getName]]} {
     return NULL
   }
   return [$driver getInst]
 }
 
+# The root buffer is kept from repair, so it is released while its output
+# moves.
+proc move_output {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+}
+
 proc add_delay {root_net master} {
   set block [ord::get_db_block]
-  set root [[[$block findNet $root_net] getFirstOutput] getInst]
+  set net [$block findNet $root_net]
   set index 0
   while {[$block findInst ${root_net}_delay$index] ne "NULL"} {
     incr index
   }
   set name ${root_net}_delay$index
-  set input [$root findITerm A]
-  set upstream [$input getNet]
+  set driver [$net getFirstOutput]
+  set beside [$driver getInst]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set beside [$iterm getInst]
+      break
+    }
+  }
   set cell [odb::dbInst_create $block $master $name]
-  lassign [$root getLocation] x y
+  lassign [$beside getLocation] x y
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
   # The net is named apart from its cell, since SPEF readers take a name
   # that is both for the instance.
-  set net [odb::dbNet_create $block ${root_net}_delayed$index]
-  $net setSigType CLOCK
-  $input disconnect
+  set upstream [odb::dbNet_create $block ${root_net}_delayed$index]
+  $upstream setSigType CLOCK
+  move_output $driver $upstream
   [$cell findITerm A] connect $upstream
   [$cell findITerm X] connect $net
-  $input connect $net
   return $cell
 }
 
 proc remove_delay {cell} {
-  set block [ord::get_db_block]
   $cell setDoNotTouch 0
   set upstream [[$cell findITerm A] getNet]
   set net [[$cell findITerm X] getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
   [$cell findITerm A] disconnect
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $upstream
-  }
+  [$cell findITerm X] disconnect
+  move_output [$upstream getFirstOutput] $net
   odb::dbInst_destroy $cell
-  odb::dbNet_destroy $net
+  odb::dbNet_destroy $upstream
 }
 
-# Cells go in ahead of each root, longest first, until its registers' mean
+# Cells go in behind each root, longest first, until its registers' mean
 # arrival is within the tolerance of the target. A cell that overshoots is
 # swapped for the next shorter one, and a root that arrives late loses the
-# cells next to it. The shortest step (a small buffer) is under 0.1 ns at
+# cells next to its tree. The shortest step (a small buffer) is under 0.1 ns at
 # the slow corner, so the tolerance is 0.05 ns.
 proc balance_roots {targets} {
   set block [ord::get_db_block]

@@ -1,49 +1,33 @@
 # TopMetal1 columns
-# Each vertical leg runs on a TopMetal1 track with room for a wire beside
-# the supply straps and clear of the partitions. The straps stand in pairs
+# A vertical leg runs on a TopMetal1 track that keeps a wire's spacing to
+# the supply straps and their via pads, the macros and the legs already
+# drawn (the shape index of htree_wires.tcl). The straps stand in pairs
 # 4.8 um apart, less than a wire and its two spacings, so a leg between
 # them was left by the detailed router for Metal4.
-proc clear_column {x low high} {
+
+# Free tracks over low to high, nearest x first
+proc clear_columns {x low high {owner ""}} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer TopMetal1]
-  set reach [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
-  set blocked {}
-  foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} {
-          continue
-        }
-        if {[$box yMax] > $low && [$box yMin] < $high} {
-          lappend blocked [list [$box xMin] [$box xMax]]
-        }
-      }
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "voltri_group"} {
-      set box [$inst getBBox]
-      if {[$box yMax] > $low && [$box yMin] < $high} {
-        lappend blocked [list [$box xMin] [$box xMax]]
-      }
-    }
-  }
+  set half [expr {[$layer getWidth] / 2}]
+  set reach [expr {$half + [$layer getSpacing]}]
   set die [$block getDieArea]
-  set best {}
+  set columns {}
   foreach track [[$block findTrackGrid $layer] getGridX] {
-    set free [expr {$track - $reach >= [$die xMin] && $track + $reach <= [$die xMax]}]
-    foreach span $blocked {
-      if {$track + $reach > [lindex $span 0] && $track - $reach < [lindex $span 1]} {
-        set free 0
-        break
-      }
+    if {abs($track - $x) > 200000 || $track - $reach < [$die xMin] || $track + $reach > [$die xMax]} {
+      continue
     }
-    if {$free && ($best eq "" || abs($track - $x) < abs($best - $x))} {
-      set best $track
+    if {[htree_clear TopMetal1 [expr {$track - $half}] $low [expr {$track + $half}] $high [list $owner]]} {
+      lappend columns [list [expr {abs($track - $x)}] $track]
     }
   }
-  if {$best eq ""} {
-    error "clear_column: no free TopMetal1 track near [expr {$x / double([$block getDbUnitsPerMicron])}] um"
+  lmap entry [lsort -integer -index 0 $columns] {lindex $entry 1}
+}
+
+proc clear_column {x low high} {
+  set columns [clear_columns $x $low $high]
+  if {![llength $columns]} {
+    error "clear_column: no free TopMetal1 track near [expr {$x / double([[ord::get_db_block] getDbUnitsPerMicron])}] um"
   }
-  return $best
+  lindex $columns 0
 }

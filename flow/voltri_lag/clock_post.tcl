@@ -1,4 +1,4 @@
-# Delays ahead of the top's own trees, then timing repair on the built tree
+# Delays behind the roots of the top's own trees, then timing repair on the built tree
 source [file join [file dirname [info script]] balance.tcl]
 
 # Registers on upper tree levels

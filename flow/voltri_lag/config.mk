@@ -108,10 +108,11 @@ export TNS_END_PERCENT = 100
 export ENABLE_DPO = 0
 
 # Clock tree
-# htree.tcl draws the trunk, branches and stubs to the partition taps and
-# roots the top's own trees at the branch ends and the center. The tree
-# builder expands only those roots, and clock_post.tcl puts delays ahead of
-# them so that the top's registers are clocked with the partitions'.
+# htree.tcl draws the trunk, branches and stubs to the partition taps as
+# fixed wires and roots the top's own trees at the branch ends and the
+# center. The tree builder expands only those roots, and clock_post.tcl puts
+# delays behind them so that the top's registers are clocked with the
+# partitions'.
 export PRE_CTS_TCL = $(TOP_DIR)/htree.tcl
 export POST_CTS_TCL = $(TOP_DIR)/clock_post.tcl
 export TOP_HTREE_BUFFER = sg13g2_buf_16

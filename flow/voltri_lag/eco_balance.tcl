@@ -1,5 +1,5 @@
 # Clock balance on the finished ECO's own extraction
-# The clock ECO sizes the delays ahead of the roots on the base's
+# The clock ECO sizes the roots' delays on the base's
 # extraction, where its new delay cells and their nets have no parasitics,
 # and the legalizer then spreads a root's cells wherever the channel has
 # room. In the fourth top the four delay cells of clk_edge1 stood up to

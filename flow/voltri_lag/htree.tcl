@@ -2,7 +2,9 @@
 # and up the arm to the center, branches north and south to the height of
 # the partition taps, stubs to the four taps. The top's own registers hang
 # from the branch ends and the center on roots that the tree builder
-# expands afterwards (clock_post.tcl sizes their delays).
+# expands afterwards (clock_post.tcl sizes their delays). The tree's
+# buffers are placed FIRM and its nets drawn as fixed wires
+# (htree_wires.tcl), which neither router changes.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -32,7 +34,6 @@ proc um {value} {
 set taps {}
 set arm_west [$die xMin]
 set arm_east [$die xMax]
-set south_edge [$die yMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "voltri_group"} {
     continue
@@ -51,7 +52,6 @@ foreach inst [$block getInsts] {
   } else {
     set arm_east [expr {min($arm_east, [$box xMin])}]
   }
-  set south_edge [expr {min($south_edge, [$box yMin])}]
 }
 if {[lsort [dict keys $taps]] ne {0 1 2 3}} {
   error "htree: expected partitions 0 to 3, found [lsort [dict keys $taps]]"
@@ -87,8 +87,8 @@ set south_y [lindex $south_y 0]
 # The tree is balanced around the center of the taps, which is the middle
 # of the die only while the partitions stand symmetrically.
 set center_y [expr {($north_y + $south_y) / 2}]
-set trunk_y [expr {([$die yMin] + $south_edge) / 2}]
 
+source [file join [file dirname [info script]] htree_wires.tcl]
 source [file join [file dirname [info script]] clear_column.tcl]
 
 # Clock port and sinks
@@ -99,6 +99,11 @@ set port [$block findBTerm clk]
 set clock_net [$port getNet]
 set port_box [$port getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+
+# The trunk runs in the row above the port's. Higher up, the port's Metal2
+# stub would meet the via stacks under the TopMetal1 strap over the port.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set trunk_y [expr {(([$port_box yMin] - [$die yMin]) / $row_height + 1) * $row_height + $row_height / 2 + [$die yMin]}]
 
 set port_sinks {}
 set edge_sinks {}
@@ -128,13 +133,14 @@ if {[llength $tap_sinks] != 4 || [lsort [dict keys $port_sinks]] ne {0 1 2 3}} {
 }
 
 # Buffers and nets
-proc add_buffer {name master x y} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
-  set width [$master getWidth]
-  set height [$master getHeight]
-  $inst setLocation [expr {int($x - $width / 2)}] [expr {int($y - $height / 2)}]
-  $inst setPlacementStatus PLACED
+# Each buffer takes a legal site at once, its input toward upstream_x. The
+# H-tree's nets are the port's and those that the tree's own buffers drive.
+set ::htree_nets [list $clock_net]
+proc add_buffer {name master x y upstream_x} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  htree_place $inst [expr {round($x)}] [expr {round($y)}] $upstream_x
+  lassign [$inst getLocation] left bottom
+  puts [format "htree: %s at (%.2f, %.2f) %s" $name [um $left] [um $bottom] [$inst getOrient]]
   return $inst
 }
 
@@ -142,6 +148,9 @@ proc drive {inst net_name} {
   set net [odb::dbNet_create [ord::get_db_block] $net_name]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
+  if {[string match htree_* [$inst getName]]} {
+    lappend ::htree_nets $net
+  }
   return $net
 }
 
@@ -158,9 +167,10 @@ proc move_sinks {sinks net} {
 
 # A buffered wire along straight legs. Each leg is split into equal spans
 # no longer than its layer's limit, Metal5 across and TopMetal1 up, with a
-# buffer at the start of each span. Returns the net that reaches the last
-# point.
-proc run_wire {net name points} {
+# buffer at the start of each span. A buffer on a leg across takes its
+# input from behind it; one on a leg up, from the buffer before it.
+# Returns the net that reaches the last point.
+proc run_wire {net name points upstream_x} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $::env(TOP_HTREE_BUFFER)]
   set index 0
@@ -173,10 +183,13 @@ proc run_wire {net name points} {
     for {set step 0} {$step < $count} {incr step} {
       set x [expr {$x0 + $step * ($x1 - $x0) / double($count)}]
       set y [expr {$y0 + $step * ($y1 - $y0) / double($count)}]
-      set inst [add_buffer ${name}_$index $master $x $y]
+      if {$x1 != $x0} {
+        set upstream_x [expr {$x - ($x1 - $x0)}]
+      }
+      set inst [add_buffer ${name}_$index $master $x $y $upstream_x]
       feed $net $inst
       set net [drive $inst clk_${name}_$index]
-      puts [format "htree: %s at (%.1f, %.1f)" [$inst getName] [um $x] [um $y]]
+      set upstream_x $x
       incr index
     }
   }
@@ -185,11 +198,11 @@ proc run_wire {net name points} {
 
 # Port stage roots
 # A root buffer hangs from a branch end. The tree builder expands the net
-# that it drives, and clock_post.tcl puts delays ahead of it.
+# that it drives, and clock_post.tcl puts delays between it and the tree.
 set ::clock_roots {}
-proc add_root {name feed_net x y sinks} {
+proc add_root {name feed_net x y upstream_x sinks} {
   set master [[ord::get_db] findMaster $::env(TOP_ROOT_BUFFER)]
-  set root [add_buffer clock_root_$name $master $x $y]
+  set root [add_buffer clock_root_$name $master $x $y $upstream_x]
   feed $feed_net $root
   set net [drive $root clk_$name]
   move_sinks $sinks $net
@@ -199,13 +212,12 @@ proc add_root {name feed_net x y sinks} {
 
 # Trunk
 set arm_x [clear_column $arm_x $trunk_y $north_y]
-puts [format "htree: vertical legs of the arm at x %.2f" [um $arm_x]]
+puts [format "htree: vertical legs of the arm near x %.2f" [um $arm_x]]
 set net [run_wire $clock_net htree_trunk [list [list $port_x $trunk_y] [list $arm_x $trunk_y] \
-  [list $arm_x $center_y]]]
-set center [add_buffer htree_center $buffer_master $arm_x $center_y]
+  [list $arm_x $center_y]] $port_x]
+set center [add_buffer htree_center $buffer_master $arm_x $center_y $arm_x]
 feed $net $center
 set center_net [drive $center clk_htree_center]
-puts [format "htree: htree_center at (%.1f, %.1f)" [um $arm_x] [um $center_y]]
 
 # Branches
 # Each branch end drives its two taps over Metal5 stubs, and the roots of
@@ -216,10 +228,9 @@ puts [format "htree: htree_center at (%.1f, %.1f)" [um $arm_x] [um $center_y]]
 # clock pins count as registers, so the stubs went down to Metal2 and
 # Metal3 when the branch end drove the taps itself.
 foreach {side y} [list north $north_y south $south_y] {
-  set inst [add_buffer htree_$side $buffer_master $arm_x $y]
+  set inst [add_buffer htree_$side $buffer_master $arm_x $y $arm_x]
   feed $center_net $inst
   set end_net [drive $inst clk_$side]
-  puts [format "htree: htree_%s at (%.1f, %.1f)" $side [um $arm_x] [um $y]]
   dict for {group iterm} $taps {
     lassign [tap_point $iterm] tap_x tap_y
     if {abs($tap_y - $y) > $dbu} {
@@ -227,30 +238,32 @@ foreach {side y} [list north $north_y south $south_y] {
     }
     set toward [expr {$tap_x < $arm_x ? 1 : -1}]
     set tap_buffer_x [expr {$tap_x + $toward * (10 * $dbu + [$buffer_master getWidth] / 2)}]
-    set tap_buffer [add_buffer htree_tap$group $buffer_master $tap_buffer_x $y]
+    set tap_buffer [add_buffer htree_tap$group $buffer_master $tap_buffer_x $y $arm_x]
     feed $end_net $tap_buffer
     move_sinks [list $iterm] [drive $tap_buffer clk_tap$group]
-    puts [format "htree: htree_tap%d at (%.1f, %.1f)" $group [um $tap_buffer_x] [um $y]]
-    add_root port$group $end_net [expr {$arm_x + ($tap_x - $arm_x) / 5}] $y [dict get $port_sinks $group]
+    add_root port$group $end_net [expr {$arm_x + ($tap_x - $arm_x) / 5}] $y $arm_x [dict get $port_sinks $group]
   }
 }
 
 # Edge branches
 # The receive registers in the outer channels are reached through the
 # middle channel and up and down the outer channels to the height of the
-# taps, so the partitions' outlines are never crossed.
+# taps, so the partitions' outlines are never crossed. The legs across run
+# one row below the center buffer, clear of the trunk's end and of the
+# center's own wires.
 set west_x [expr {([$die xMin] + [[[[dict get $taps 0] getInst] getBBox] xMin]) / 2}]
 set east_x [expr {([$die xMax] + [[[[dict get $taps 2] getInst] getBBox] xMax]) / 2}]
 set west_x [clear_column $west_x $south_y $north_y]
 set east_x [clear_column $east_x $south_y $north_y]
-puts [format "htree: edge legs at x %.2f and %.2f" [um $west_x] [um $east_x]]
+puts [format "htree: edge legs near x %.2f and %.2f" [um $west_x] [um $east_x]]
+set leg_y [expr {$center_y - $row_height}]
 foreach {side x} [list west $west_x east $east_x] {
-  set net [run_wire $center_net htree_$side [list [list $arm_x $center_y] [list $x $center_y]]]
-  set corner [add_buffer htree_${side}_middle $buffer_master $x $center_y]
+  set net [run_wire $center_net htree_$side [list [list $arm_x $leg_y] [list $x $leg_y]] $arm_x]
+  set corner [add_buffer htree_${side}_middle $buffer_master $x $leg_y $arm_x]
   feed $net $corner
   set corner_net [drive $corner clk_htree_${side}_middle]
   foreach {end y} [list north $north_y south $south_y] {
-    set inst [add_buffer htree_${side}_$end $buffer_master $x $y]
+    set inst [add_buffer htree_${side}_$end $buffer_master $x $y $x]
     feed $corner_net $inst
     set end_net [drive $inst clk_htree_${side}_$end]
     dict for {group iterm} $taps {
@@ -258,13 +271,13 @@ foreach {side x} [list west $west_x east $east_x] {
       if {abs($tap_y - $y) > $dbu || ($tap_x < $arm_x) != ($x < $arm_x) || ![dict exists $edge_sinks $group]} {
         continue
       }
-      add_root edge$group $end_net $x $y [dict get $edge_sinks $group]
+      add_root edge$group $end_net $x $y $x [dict get $edge_sinks $group]
     }
   }
 }
 
 # Core root, beside the center buffer
-add_root core $center_net [expr {$arm_x + 20 * $dbu}] $center_y $core_sinks
+add_root core $center_net [expr {$arm_x + 20 * $dbu}] $center_y $arm_x $core_sinks
 
 # Clock gates
 # A gate on the core tree would clock its registers a gate and a tree
@@ -272,7 +285,7 @@ add_root core $center_net [expr {$arm_x + 20 * $dbu}] $center_y $core_sinks
 # their own, so that clock_post.tcl can time their registers with the rest.
 # The gated nets get a tree only if they are listed.
 if {[llength $gate_sinks]} {
-  add_root gates $center_net [expr {$arm_x - 20 * $dbu}] $center_y $gate_sinks
+  add_root gates $center_net [expr {$arm_x - 20 * $dbu}] $center_y $arm_x $gate_sinks
   set ::clock_roots [lsearch -all -inline -not -exact $::clock_roots clk_gates]
   foreach iterm $gate_sinks {
     set gated [[[$iterm getInst] findITerm GCLK] getNet]
@@ -293,10 +306,21 @@ puts "htree: tree builder roots $::clock_roots"
 
 global_connect
 
-# The tree's own buffers are kept from resizing. Their nets stay free,
-# because the tree builder connects its own root buffers to them.
+# Wires
+# Each net is drawn complete, pin to pin: a net with a pin left out of its
+# fixed wire stays open, since neither router completes it. The nets and
+# the tree's buffers and roots are kept from every repair, so that no pin
+# of a drawn net moves or changes.
+foreach net $::htree_nets {
+  lassign [htree_draw $net] groups column tracks
+  set layout [format "Metal5 at y %s" [join [lmap track $tracks {format %.2f [um $track]}] ", "]]
+  if {$column ne ""} {
+    append layout [format ", TopMetal1 at x %.2f" [um $column]]
+  }
+  puts "htree: [$net getName] drawn, $layout"
+}
 foreach inst [$block getInsts] {
-  if {[string match htree_* [$inst getName]]} {
+  if {[string match htree_* [$inst getName]] || [string match clock_root_* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
