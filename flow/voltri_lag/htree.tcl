@@ -324,3 +324,6 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+
+# Wire estimates of this session take the drawn nets from their wires
+source [file join [file dirname [info script]] htree_parasitics.tcl]

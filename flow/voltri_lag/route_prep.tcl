@@ -26,10 +26,13 @@ if {[info commands ::route_prep_global_route] eq ""} {
   }
 }
 
-# The H-tree and the upper levels of the top's own trees run on Metal5 and
-# TopMetal1. The router gives this range to every clock net that clocks no
-# register directly, the nets to the partition taps among them.
+# The upper levels of the top's own trees run on Metal5 and TopMetal1. The
+# router gives this range to every clock net that clocks no register
+# directly. The H-tree's nets are drawn (htree.tcl), and the router leaves
+# them alone and takes their wires off its capacity. Its estimates give
+# them no wire, so they take their own (htree_parasitics.tcl).
 set_routing_layers -clock Metal5-TopMetal1
+source [file join [file dirname [info script]] htree_parasitics.tcl]
 
 # The tree builder gives its upper nets a non-default rule of double
 # spacing. On TopMetal1, the only vertical layer left to them, those nets
