@@ -1,6 +1,6 @@
 # Clock balance and timing ECO on the routed top
 #
-# The delays ahead of the top's roots were last sized on global-route
+# The delays of the top's roots were last sized on global-route
 # parasitics, and the final routes moved the roots' registers away from the
 # partitions' mean register arrival. Here they are sized again on the
 # sign-off command's own extraction of the routed top, slew, capacitance,
@@ -92,14 +92,13 @@ check_placement -verbose
 set rerouted [clear_changed_wires $pins_before $moving]
 
 # The router's last faults
-# The base's shorts are routed again. The H-tree's nets keep their wires:
-# routed again here, from a full global route, they came out with 4,998 um
-# below Metal5 against the base's 2,171 um (make top-clock-layers).
+# The base's shorts are routed again. The H-tree's drawn nets keep their
+# fixed wires, and the nets beside them move.
 set again {}
 set report [open $::env(ECO_BASE_REPORTS)/5_route_drc.rpt]
 foreach {all name} [regexp -all -inline {net:(\S+)} [read $report]] {
   set net [$block findNet $name]
-  if {$net ne "NULL"} {
+  if {$net ne "NULL" && ![$net isDoNotTouch]} {
     lappend again $net
   }
 }

@@ -1,6 +1,7 @@
 # Nets that the hold ECO's detailed routing left with violations, routed
-# again. The router's last iterations stay with the same shorts, and the
-# base's were cleared the same way in the clock ECO.
+# again, except the H-tree's drawn nets. The router's last iterations stay
+# with the same shorts, and the base's were cleared the same way in the
+# clock ECO.
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(ECO_DRC_INPUT)
 set block [ord::get_db_block]
@@ -9,7 +10,7 @@ set again {}
 set report [open $::env(ECO_DRC_REPORT)]
 foreach {all name} [regexp -all -inline {net:(\S+)} [read $report]] {
   set net [$block findNet $name]
-  if {$net ne "NULL" && ![$net isSpecial]} {
+  if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
     lappend again $net
   }
 }

@@ -54,12 +54,13 @@ proc release_cells {cells} {
 }
 
 # Every net whose pins changed, or whose cells moved, loses its wire. The
+# H-tree's drawn nets are kept from every change and keep theirs. The
 # result is the number of wires removed.
 proc clear_changed_wires {pins_before moving} {
   set pins_after [net_pins]
   set cleared 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getWire] eq "NULL"} {
       continue
     }
     set name [$net getName]

@@ -199,7 +199,8 @@ puts "route_prep: $crossing nets led around the partitions through the middle ch
 # The partition's abstract has no antenna values, so the router cannot see
 # the gate area behind an input pin or the wire behind an output pin. A
 # diode goes beside every partition input, on the top's net, and beside
-# every top gate that a partition output drives.
+# every top gate that a partition output drives. The H-tree's taps get
+# none: their nets are drawn and kept from every change (htree.tcl).
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set gap [expr {2 * [$diode getWidth]}]
 
@@ -223,7 +224,7 @@ foreach group [$block getInsts] {
   set box [$group getBBox]
   foreach iterm [$group getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
       continue
     }
     if {[$iterm isInputSignal]} {
