@@ -2,8 +2,10 @@
 # Wire estimates skip a net that already has a wire: global routing leaves
 # the drawn nets alone, so the global-route estimate gives them no wire at
 # all, and the placement estimate takes them as Steiner trees on one layer.
-# After each estimate, every drawn net gets the resistance and capacitance
-# of its own wire at the layer values of each corner, read in as SPEF.
+# After each estimate, every drawn net gets, at each corner, the pi model
+# and the Elmore delays of its own wire at the layer values of the corner.
+# A SPEF read at this point would take the place of every other net's
+# estimate.
 
 proc htree_drawn_nets {} {
   set nets {}
@@ -50,9 +52,11 @@ proc htree_wire_pieces {net} {
   return $pieces
 }
 
-# One net's SPEF at a corner. Segments are cut at every via and end on
-# their layer, so that the nodes join as the metal does.
-proc htree_net_spef {net corner} {
+# RC tree of a net at a corner, from its driver: the pi model (c2 in pF,
+# rpi in kohm, c1 in pF) and the Elmore delay (ns) to each load. Segments
+# are cut at every via and end on their layer, so that the nodes join as
+# the metal does. Pin capacitance is left to the timer.
+proc htree_net_model {net corner} {
   set tech [ord::get_db_tech]
   set scene [sta::find_scene $corner]
   set pieces [htree_wire_pieces $net]
@@ -68,50 +72,20 @@ proc htree_net_spef {net corner} {
     }
   }
 
-  # Pin nodes
-  set name [$net getName]
-  set nodes {}
-  set connections {}
-  foreach iterm [$net getITerms] {
-    set pin "[[$iterm getInst] getName]:[[$iterm getMTerm] getName]"
-    set box [$iterm getBBox]
-    set layer [expr {[[[$iterm getInst] getMaster] isBlock] ? "Metal5" : "Metal1"}]
-    foreach stop [expr {[dict exists $stops $layer] ? [dict get $stops $layer] : {}}] {
-      lassign $stop x y
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        dict set nodes "$layer $x $y" $pin
-      }
-    }
-    lappend connections "*I $pin [expr {[$iterm isOutputSignal] ? "O" : "I"}]"
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        set layer [[$box getTechLayer] getName]
-        foreach stop [expr {[dict exists $stops $layer] ? [dict get $stops $layer] : {}}] {
-          lassign $stop x y
-          if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-            dict set nodes "$layer $x $y" [$bterm getName]
-          }
-        }
-      }
-    }
-    lappend connections "*P [$bterm getName] [expr {[$bterm getIoType] eq "OUTPUT" ? "O" : "I"}]"
-  }
-
-  set resistors {}
+  # Resistors and node capacitance, in ohm and farad
+  set links {}
   set caps {}
   foreach piece $pieces {
     if {[lindex $piece 0] eq "via"} {
       lassign $piece - x y lower upper
-      set cut [[$tech findLayer $lower] getUpperLayer]
-      lappend resistors [list "$lower $x $y" "$upper $x $y" [est::layer_resistance $cut $scene]]
+      set ohms [est::layer_resistance [[$tech findLayer $lower] getUpperLayer] $scene]
+      dict lappend links "$lower $x $y" [list "$upper $x $y" $ohms]
+      dict lappend links "$upper $x $y" [list "$lower $x $y" $ohms]
       continue
     }
     lassign $piece layer x0 y0 x1 y1
     set ohms_per_dbu [expr {[est::layer_resistance [$tech findLayer $layer] $scene] * 1e-9}]
     set farads_per_dbu [expr {[est::layer_capacitance [$tech findLayer $layer] $scene] * 1e-9}]
-    # Cut at every stop inside the segment
     set along {}
     foreach stop [dict get $stops $layer] {
       lassign $stop x y
@@ -124,40 +98,99 @@ proc htree_net_spef {net corner} {
       set length [expr {[lindex $to 0] - [lindex $from 0]}]
       set a "$layer [lindex $from 1] [lindex $from 2]"
       set b "$layer [lindex $to 1] [lindex $to 2]"
-      lappend resistors [list $a $b [expr {$length * $ohms_per_dbu}]]
-      set half [expr {$length * $farads_per_dbu * 1e15 / 2}]
+      set ohms [expr {$length * $ohms_per_dbu}]
+      dict lappend links $a [list $b $ohms]
+      dict lappend links $b [list $a $ohms]
       foreach key [list $a $b] {
-        dict set caps $key [expr {([dict exists $caps $key] ? [dict get $caps $key] : 0.0) + $half}]
+        dict set caps $key [expr {([dict exists $caps $key] ? [dict get $caps $key] : 0.0) + $length * $farads_per_dbu / 2}]
       }
     }
   }
 
-  # Internal nodes are numbered, pin nodes keep the pin's name
-  set count 0
-  foreach resistor $resistors {
-    foreach key [lrange $resistor 0 1] {
-      if {![dict exists $nodes $key]} {
-        dict set nodes $key "$name:[incr count]"
+  # Pins at their nodes: a cell pin where Via1 lands, a partition's pin or
+  # the port where the wire ends on the pin's layer
+  set driver ""
+  set loads {}
+  set objects [concat [lmap iterm [$net getITerms] {list iterm $iterm}] [lmap bterm [$net getBTerms] {list bterm $bterm}]]
+  foreach entry $objects {
+    lassign $entry kind object
+    if {$kind eq "iterm"} {
+      set name "[[$object getInst] getName]/[[$object getMTerm] getName]"
+      set layer [expr {[[[$object getInst] getMaster] isBlock] ? "Metal5" : "Metal1"}]
+      set boxes [list [$object getBBox]]
+      set output [$object isOutputSignal]
+    } else {
+      set name [$object getName]
+      set boxes {}
+      foreach bpin [$object getBPins] {
+        lappend boxes {*}[$bpin getBoxes]
+      }
+      set layer [[[lindex $boxes 0] getTechLayer] getName]
+      set output [expr {[$object getIoType] ne "OUTPUT"}]
+    }
+    set node ""
+    foreach stop [expr {[dict exists $stops $layer] ? [dict get $stops $layer] : {}}] {
+      lassign $stop x y
+      foreach box $boxes {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          set node "$layer $x $y"
+        }
+      }
+    }
+    if {$node eq ""} {
+      error "htree_parasitics: the wire of [$net getName] does not reach $name"
+    }
+    if {$output} {
+      set driver [list $name $node]
+    } else {
+      lappend loads [list $name $node]
+    }
+  }
+
+  # Tree from the driver, then the admittance moments from the leaves up
+  # (y1 = C, y2 and y3 of the driving-point admittance) and the Elmore
+  # delays from the root down
+  set root [lindex $driver 1]
+  set order [list $root]
+  set parent [dict create $root {}]
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    set node [lindex $order $index]
+    foreach link [dict get $links $node] {
+      lassign $link next ohms
+      if {![dict exists $parent $next]} {
+        dict set parent $next [list $node $ohms]
+        lappend order $next
       }
     }
   }
-  set total 0.0
-  set lines {}
-  lappend lines "*D_NET $name TOTAL" "*CONN" {*}$connections "*CAP"
-  set index 0
-  dict for {key farads} $caps {
-    lappend lines "[incr index] [dict get $nodes $key] [format %.6g $farads]"
-    set total [expr {$total + $farads}]
+  set moments {}
+  foreach node [lreverse $order] {
+    set cap [expr {[dict exists $caps $node] ? [dict get $caps $node] : 0.0}]
+    lassign [expr {[dict exists $moments $node] ? [dict get $moments $node] : {0.0 0.0 0.0}}] y1 y2 y3
+    set y1 [expr {$y1 + $cap}]
+    dict set moments $node [list $y1 $y2 $y3]
+    lassign [dict get $parent $node] up ohms
+    if {$up eq ""} {
+      continue
+    }
+    lassign [expr {[dict exists $moments $up] ? [dict get $moments $up] : {0.0 0.0 0.0}}] u1 u2 u3
+    dict set moments $up [list [expr {$u1 + $y1}] [expr {$u2 + $y2 - $ohms * $y1 * $y1}] \
+      [expr {$u3 + $y3 - 2 * $ohms * $y1 * $y2 + $ohms * $ohms * $y1 * $y1 * $y1}]]
   }
-  lappend lines "*RES"
-  set index 0
-  foreach resistor $resistors {
-    lassign $resistor a b ohms
-    lappend lines "[incr index] [dict get $nodes $a] [dict get $nodes $b] [format %.6g $ohms]"
+  set delay [dict create $root 0.0]
+  foreach node [lrange $order 1 end] {
+    lassign [dict get $parent $node] up ohms
+    dict set delay $node [expr {[dict get $delay $up] + $ohms * [lindex [dict get $moments $node] 0]}]
   }
-  lappend lines "*END" ""
-  lset lines 0 "*D_NET $name [format %.6g $total]"
-  join $lines "\n"
+  lassign [dict get $moments $root] y1 y2 y3
+  set c2 [expr {$y2 * $y2 / $y3}]
+  set rpi [expr {-$y3 * $y3 / ($y2 * $y2 * $y2)}]
+  set c1 [expr {$y1 - $c2}]
+  set elmore {}
+  foreach load $loads {
+    lappend elmore [lindex $load 0] [expr {[dict get $delay [lindex $load 1]] * 1e9}]
+  }
+  list [lindex $driver 0] [expr {$c2 * 1e12}] [expr {$rpi / 1e3}] [expr {$c1 * 1e12}] $elmore
 }
 
 proc htree_annotate {} {
@@ -165,18 +198,19 @@ proc htree_annotate {} {
   if {![llength $nets]} {
     return
   }
-  set block [ord::get_db_block]
+  set kept [sta::cmd_scene]
   foreach corner [sta::scenes] {
-    set file [file tempfile path htree.spef]
-    puts $file "*SPEF \"IEEE 1481-1998\"\n*DESIGN \"[$block getName]\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"htree_parasitics.tcl\"\n*VERSION \"\"\n*DESIGN_FLOW \"PIN_CAP NONE\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[ \]\n*T_UNIT 1 NS\n*C_UNIT 1 FF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n"
+    sta::set_cmd_scene $corner
     foreach net $nets {
-      puts $file [htree_net_spef $net $corner]
+      lassign [htree_net_model $net $corner] driver c2 rpi c1 elmore
+      sta::set_pi_model $driver $c2 $rpi $c1
+      foreach {load time} $elmore {
+        sta::set_elmore $driver $load $time
+      }
     }
-    close $file
-    read_spef -corner $corner $path
-    file delete $path
   }
-  puts "htree_parasitics: [llength $nets] drawn nets annotated from their wires"
+  sta::set_cmd_scene $kept
+  puts "htree_parasitics: [llength $nets] drawn nets take the pi models and Elmore delays of their wires"
 }
 
 if {[info commands ::htree_estimate_parasitics] eq ""} {
