@@ -59,12 +59,9 @@ proc htree_clear {layer x0 y0 x1 y1 owners} {
   return 1
 }
 
-# Supply wires and every layer of their via stacks
+# Special wires (the supply grid) and every layer of their via stacks
 set via_shapes {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    continue
-  }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia]} {
