@@ -42,7 +42,7 @@ GROUP_VIEWS_ORFS = cd $(GROUP_VIEWS_WORK) && \
 	NUM_CORES=$(TOP_THREADS) ABSTRACT_SOURCE=$(GROUP_ABSTRACT_STAGE)
 
 .PHONY: group-abstract top-synth top-floorplan top-place top-check top-timing top-image \
-	top-netlist top-cts top-grt top-final top-corner top-clock-layers
+	top-netlist top-cts top-grt top-final top-corner top-clock-layers top-htree-image
 
 # The partition's own flow is not started from here: its database must exist.
 group-abstract: flow-home
@@ -176,6 +176,11 @@ top-routed-image:
 	$(call TOP_RUN, flow/voltri_lag/save_routed_image.tcl, routed_image) \
 		IMAGE_DB=$(TOP_WORK)/results/ihp-sg13g2/voltri_lag/$(IMAGE_VARIANT)/6_final.odb \
 		IMAGE=$(TOP_ROOT)/runs/voltri_lag_routed.png
+
+# Picture of the drawn H-tree at the tree stage
+top-htree-image:
+	$(call TOP_RUN, flow/voltri_lag/save_routed_image.tcl, htree_image) \
+		IMAGE_DB=$(TOP_RESULTS)/4_cts.odb IMAGE=$(TOP_ROOT)/runs/voltri_lag_htree.png
 
 top-image:
 	$(call TOP_RUN, flow/common/save_image.tcl, image) \

@@ -15,8 +15,10 @@ source $::env(LAYER_PARASITICS_FILE)
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
 } else {
-  # Clock nets on Metal5, as clock_post.tcl estimates them
+  # Clock nets on Metal5 and the drawn H-tree from its own wires, as
+  # clock_post.tcl estimates them
   set_wire_rc -clock -layer Metal5
+  source [file join [file dirname [info script]] htree_parasitics.tcl]
   estimate_parasitics -placement
 }
 

@@ -1,6 +1,7 @@
-# Picture of the routed top: partitions and the table, with the clock's
-# wiring on Metal5 and TopMetal1. Run through ORFS ('make run') with
-# IMAGE_DB and IMAGE (a .png).
+# Picture of the top: partitions and the table, with the clock's wiring on
+# Metal2 to TopMetal1. Run through ORFS ('make run') with IMAGE_DB and
+# IMAGE (a .png). Before detailed routing the H-tree's drawn nets are the
+# only wires, so a database of the tree stage shows the H-tree alone.
 read_db $::env(IMAGE_DB)
 
 proc draw_clock {} {
