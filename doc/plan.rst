@@ -231,9 +231,20 @@ Metal3. The vertical legs stand on TopMetal1 tracks that leave room for a
 wire beside the supply straps. The two straps of a TopMetal1 pair are
 4.8 um apart, which holds no wire with its spacing on both sides, and the
 global router's tiles (7.2 um) that hold no legal track get no TopMetal1
-capacity. The partitions' mean register arrival, which the top's delays aim
-at, comes from the routed partition's sign-off extraction at the slow
-corner. Its placement estimate takes clock wires at the platform's clock
+capacity.
+
+The routers moved parts of the tree to Metal4 whatever their settings, so
+the flow draws its wires before the tree builder runs, as fixed wires that
+neither router changes: Metal5 across and TopMetal1 up, on tracks clear of
+the supply straps and their via stacks, and via stacks down to the tree
+buffers, the taps and the clk port only. The buffers and the roots of the
+top's trees are placed where the wires meet them and stay there, and the
+roots' delays stand behind the roots, so no drawn net changes its pins.
+Wire estimates take the drawn nets from their own wires.
+
+The partitions' mean register arrival, which the top's delays aim at,
+comes from the routed partition's sign-off extraction at the slow corner.
+Its placement estimate takes clock wires at the platform's clock
 resistance and read about 0.1 ns late.
 
 The tree builder gives macro clock pins a tree of their own, two buffers

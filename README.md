@@ -42,7 +42,7 @@ partition's abstract are estimates.
 | top port skew | 0.5 ns | passes; 1.115 ns before the last clock balance of the ECO | top ECO sign-off run, runs/voltri_lag_route_4.rst |
 | top routing, antennas, LVS, DRC | clean | all pass: LVS 11 of 11, DRC with the kit's main rules, antennas, routing | top ECO sign-off run |
 | tap spread, insertion, flat skew | 120 ps, 5.1 ns, 0.8 ns | 28 ps, 4.276 ns, arrival spread 0.576 ns; top registers +0.003 ns against the partitions'; skew on timed paths -1.095 ns into the partition's SRAM clock pins, which its tree clocks 1 ns early (open) | `make flat-timing` on the ECO databases, runs/flat/eco |
-| H-tree on Metal5 and TopMetal1 | pin stubs only below | fourth base 7 of 28 nets, 2,414 um below Metal5; its ECO 8 of 28, 2,860 um | `make top-clock-layers`, runs/voltri_lag_route_4.rst |
+| H-tree on Metal5 and TopMetal1 | pin stubs only below | fourth base 7 of 28 nets, 2,414 um below Metal5; its ECO 8 of 28, 2,860 um; drawn tree at the tree stage, 28 of 28 nets, 34 um in 65 pin stubs | `make top-clock-layers`, runs/voltri_lag_route_4.rst, runs/voltri_lag_htree.rst |
 | flat setup and hold | 0 ns | every session passes: setup +0.048 ns (func, slow), hold +0.027 ns (fast); none inside the partitions | `make flat-timing` on the ECO databases, runs/flat/eco |
 | partition outline | 52% | 1,440 x 2,540.16 um | doc/plan.rst, RTL freeze and outlines |
 | die | from the partitions and a spine | 3,320.16 x 5,182.38 um | doc/plan.rst |
@@ -68,6 +68,15 @@ modes at both corners, tap spread, insertion and the arrival spread. Its
 skew on timed paths fails into the partition's SRAM clock pins, which the
 partition's tree clocks about 1 ns early for the read path. The H-tree
 keeps 2,860 um below Metal5, most of it the east edge leg.
+
+The flow now draws the H-tree as fixed wires on Metal5 and TopMetal1, which
+neither router changes (run record "Drawn H-tree of voltri_lag"). At the
+tree stage its 28 nets reach every pin with 34 um below Metal5, all of it
+in stubs at pins, and routed alone they leave no violation. Global routing
+leaves them alone and ends with 2,250 overflowing tiles (4,067 on the
+fourth top). No top has been routed to the end with the drawn tree yet.
+
+![voltri_lag H-tree at the tree stage: Metal5 across (red), TopMetal1 up (blue), the four partitions and the member table](runs/voltri_lag_htree.png)
 
 `make signoff` ran end to end once, at commit b11e69b in a fresh clone, in
 5 hours 2 minutes (runs/make_signoff.rst). It rebuilt the four databases
@@ -100,6 +109,7 @@ Liberty, netlists, SPEF and SDC in build/handoff. It takes several hours and
 runs outside CI. Other targets: `make model` runs the Murphi models (Debian
 package rumur), `make count` counts cells at first synthesis,
 `make group-final` and `make top-final` run one level's flow, `make
+top-htree-image` draws the H-tree of the top's tree stage, `make
 group-eco` and `make top-eco` the ECOs on the routed databases (each after
 its level's sign-off run, whose extraction it reads), and `make
 group-abstract` writes the partition's views, one corner a session.
