@@ -26,10 +26,13 @@ if {[info commands ::route_prep_global_route] eq ""} {
   }
 }
 
-# The H-tree and the upper levels of the top's own trees run on Metal5 and
-# TopMetal1. The router gives this range to every clock net that clocks no
-# register directly, the nets to the partition taps among them.
+# The upper levels of the top's own trees run on Metal5 and TopMetal1. The
+# router gives this range to every clock net that clocks no register
+# directly. The H-tree's nets are drawn (htree.tcl), and the router leaves
+# them alone and takes their wires off its capacity. Its estimates give
+# them no wire, so they take their own (htree_parasitics.tcl).
 set_routing_layers -clock Metal5-TopMetal1
+source [file join [file dirname [info script]] htree_parasitics.tcl]
 
 # The tree builder gives its upper nets a non-default rule of double
 # spacing. On TopMetal1, the only vertical layer left to them, those nets
@@ -215,7 +218,8 @@ puts "route_prep: $crossing nets led around the partitions"
 # The partition's abstract has no antenna values, so the router cannot see
 # the gate area behind an input pin or the wire behind an output pin. A
 # diode goes beside every partition input, on the top's net, and beside
-# every top gate that a partition output drives.
+# every top gate that a partition output drives. The H-tree's taps get
+# none: their nets are drawn and kept from every change (htree.tcl).
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set gap [expr {2 * [$diode getWidth]}]
 
@@ -239,7 +243,7 @@ foreach group [$block getInsts] {
   set box [$group getBBox]
   foreach iterm [$group getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
       continue
     }
     if {[$iterm isInputSignal]} {
