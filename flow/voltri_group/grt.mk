@@ -1,0 +1,2 @@
+# Global routing of the voltri_group partition
+export PRE_GLOBAL_ROUTE_TCL = $(GROUP_DIR)/route_layers.tcl
