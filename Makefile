@@ -6,11 +6,7 @@ BUILD := build
 NUM_CORES ?= 8
 export NUM_CORES
 
-# Tracked files take the date of their last commit, so that a build folder
-# kept from an earlier checkout is redone only where its sources changed
-CHECKOUT_DATES := $(shell bash scripts/checkout_dates.sh)
-
-.PHONY: all ci signoff handoff model count clean-build
+.PHONY: all ci signoff handoff model count adopt-stamps clean-build
 
 all: signoff
 
@@ -69,6 +65,17 @@ count:
 		printf "voltri_lag without its partitions: %d cells, %d flip-flops\n", \
 			cells[top] - 4 * cells[group], flops[top] - 4 * flops[group]}' \
 		$(BUILD)/count/voltri_group.stat $(BUILD)/count/voltri_lag.stat | tee $(BUILD)/count/summary.txt
+
+# Stamps for results that were made from the current files, in a build
+# folder from before the stage stamps (make adopt-stamps LEVEL=group)
+ADOPT_STAMPS_group = $(GROUP_STAGES) adopt $(GROUP_MAKE)
+ADOPT_STAMPS_group-eco = $(STAGES) adopt-step $(GROUP_ECO_STEP)
+ADOPT_STAMPS_group-abstract = $(STAGES) adopt-step $(GROUP_ABSTRACT_STEP)
+ADOPT_STAMPS_top = $(TOP_STAGES) adopt $(TOP_MAKE)
+ADOPT_STAMPS_top-eco = $(STAGES) adopt-step $(TOP_ECO_STEP)
+
+adopt-stamps:
+	$(if $(ADOPT_STAMPS_$(LEVEL)),$(ADOPT_STAMPS_$(LEVEL)),$(error LEVEL must be group, group-eco, group-abstract, top or top-eco))
 
 clean-build:
 	rm -rf $(BUILD)/*

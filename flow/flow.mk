@@ -9,10 +9,18 @@ GROUP_THREADS := 4
 
 # ORFS runs in the work folder. TMPDIR stays short because Yosys's ABC can
 # hang on a long one when TERM is unset, as it is in CI.
-GROUP_ORFS = mkdir -p $(GROUP_WORK) && cd $(GROUP_WORK) && \
-	env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+GROUP_MAKE = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(VOLTRI_ROOT)/flow/voltri_group/config.mk \
 	WORK_HOME=$(GROUP_WORK) NUM_CORES=$(GROUP_THREADS)
+GROUP_ORFS = mkdir -p $(GROUP_WORK) && cd $(GROUP_WORK) && $(GROUP_MAKE)
+
+# Stage stamps
+# The flow's stages run through scripts/stages.sh, which first clears every
+# stage whose settings, scripts or inputs changed since its results were
+# made.
+STAGES = bash $(VOLTRI_ROOT)/scripts/stages.sh
+GROUP_STAGES = mkdir -p $(GROUP_WORK) && cd $(GROUP_WORK) && $(STAGES)
+GROUP_FLOW = $(GROUP_STAGES) flow $(GROUP_MAKE) --
 
 # A script in an openroad session with the flow's settings and paths
 GROUP_RUN = $(GROUP_ORFS) run RUN_SCRIPT=$(VOLTRI_ROOT)/$(strip $(1)) RUN_LOG_NAME_STEM=$(strip $(2))
@@ -25,13 +33,13 @@ flow-home:
 		{ echo "FLOW_HOME must point to the flow folder of OpenROAD-flow-scripts"; exit 1; }
 
 group-synth: flow-home
-	$(GROUP_ORFS) synth
+	$(GROUP_FLOW) synth
 
 group-floorplan: flow-home
-	$(GROUP_ORFS) floorplan
+	$(GROUP_FLOW) floorplan
 
 group-place: flow-home
-	$(GROUP_ORFS) place
+	$(GROUP_FLOW) place
 
 # Floorplan and scan targets on the placed partition
 group-check: group-place
@@ -57,7 +65,7 @@ group-routed-image: flow-home
 # and logs, with the SDC of the flow and of each sign-off mode, and the
 # floorplan and scan targets
 ci-place: flow-home
-	$(GROUP_ORFS) 3_3_place_gp
+	$(GROUP_FLOW) 3_3_place_gp
 	$(call GROUP_RUN, flow/common/check_place.tcl, check_place_flow) CHECK_STAGE=3_3_place_gp CHECK_MODE=flow
 	$(call GROUP_RUN, flow/common/check_place.tcl, check_place_func) CHECK_STAGE=3_3_place_gp CHECK_MODE=func
 	$(call GROUP_RUN, flow/common/check_place.tcl, check_place_shift) CHECK_STAGE=3_3_place_gp CHECK_MODE=shift
@@ -65,13 +73,13 @@ ci-place: flow-home
 
 # Clock tree, routing and GDS
 group-cts: flow-home
-	$(GROUP_ORFS) cts
+	$(GROUP_FLOW) cts
 
 group-grt: flow-home
-	$(GROUP_ORFS) grt
+	$(GROUP_FLOW) grt
 
 group-final: flow-home
-	$(GROUP_ORFS) finish
+	$(GROUP_FLOW) finish
 
 # Slew ECO on the routed partition, in a variant of its own so that the base
 # results stay as they are. It reads the base sign-off's extraction, so that
@@ -79,9 +87,14 @@ group-final: flow-home
 GROUP_BASE = $(GROUP_WORK)/results/ihp-sg13g2/voltri_group/base
 GROUP_ECO = $(GROUP_WORK)/results/ihp-sg13g2/voltri_group/eco
 GROUP_BASE_PARASITICS ?= $(VOLTRI_ROOT)/build/signoff/voltri_group/parasitics
+GROUP_ECO_STEP = $(GROUP_ECO)/group-eco.stamp $(GROUP_BASE)/final.stamp \
+	$(VOLTRI_ROOT)/flow/voltri_group/eco_slew.tcl $(wildcard $(GROUP_BASE_PARASITICS)/*.spef)
 
-.PHONY: group-eco
+.PHONY: group-eco group-eco-run
 group-eco: flow-home $(GROUP_BASE)/6_final.odb
+	$(STAGES) step $(GROUP_ECO_STEP) -- $(MAKE) --no-print-directory -C $(VOLTRI_ROOT) group-eco-run
+
+group-eco-run: flow-home
 	$(GROUP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(VOLTRI_ROOT)/flow/voltri_group/eco_slew.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_slew ECO_BASE_RESULTS=$(GROUP_BASE) ECO_PARASITICS=$(GROUP_BASE_PARASITICS)
 	cp $(GROUP_ECO)/6_1_fill.sdc $(GROUP_ECO)/6_final.sdc

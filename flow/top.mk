@@ -10,10 +10,12 @@ TOP_CONFIG = $(TOP_ROOT)/flow/voltri_lag/config.mk
 # the command line.
 TOP_THREADS := 8
 
-TOP_ORFS = mkdir -p $(TOP_WORK) && cd $(TOP_WORK) && \
-	env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_MAKE = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
 	GROUP_ABSTRACT=$(GROUP_ABSTRACT) NUM_CORES=$(TOP_THREADS)
+TOP_ORFS = mkdir -p $(TOP_WORK) && cd $(TOP_WORK) && $(TOP_MAKE)
+TOP_STAGES = mkdir -p $(TOP_WORK) && cd $(TOP_WORK) && $(STAGES)
+TOP_FLOW = $(TOP_STAGES) flow $(TOP_MAKE) --
 
 # Partition abstract
 # The views are written from a partition database, one session a corner,
@@ -27,7 +29,9 @@ TOP_ORFS = mkdir -p $(TOP_WORK) && cd $(TOP_WORK) && \
 # LEF gets SYMMETRY X Y. From a database with a clock tree, the mean
 # latency of the partition's registers is written to insertion.txt, which
 # the top's tree aims at. A routed partition is timed there on its
-# sign-off extraction at slow, so that run comes first.
+# sign-off extraction at slow, so that run comes first. The abstract is
+# made again when the partition's database, its extraction or the script
+# that reads the latency changes.
 GROUP_ABSTRACT = $(TOP_WORK)/group
 GROUP_INSERTION_SPEF ?= $(TOP_ROOT)/build/signoff/voltri_group_eco/parasitics/slow_1p08V_125C.spef
 GROUP_ABSTRACT_STAGE ?= 3_place
@@ -41,12 +45,19 @@ GROUP_VIEWS_ORFS = cd $(GROUP_VIEWS_WORK) && \
 	DESIGN_CONFIG=$(TOP_ROOT)/flow/voltri_group/config.mk WORK_HOME=$(GROUP_VIEWS_WORK) \
 	NUM_CORES=$(TOP_THREADS) ABSTRACT_SOURCE=$(GROUP_ABSTRACT_STAGE)
 
-.PHONY: group-abstract top-synth top-floorplan top-place top-check top-timing top-image \
+GROUP_ABSTRACT_STEP = $(GROUP_ABSTRACT)/group-abstract.stamp GROUP_ABSTRACT_STAGE=$(GROUP_ABSTRACT_STAGE) \
+	$(GROUP_SOURCE_DB) $(GROUP_SOURCE_DB:.odb=.sdc) $(TOP_ROOT)/flow/voltri_lag/group_insertion.tcl \
+	$(if $(filter 6_%,$(GROUP_ABSTRACT_STAGE)),$(GROUP_INSERTION_SPEF))
+
+.PHONY: group-abstract group-abstract-run top-synth top-floorplan top-place top-check top-timing top-image \
 	top-netlist top-cts top-grt top-final top-corner top-clock-layers
 
 # The partition's own flow is not started from here: its database must exist.
 group-abstract: flow-home
 	@test -f $(GROUP_SOURCE_DB) || { echo "no partition database $(GROUP_SOURCE_DB)"; exit 1; }
+	$(STAGES) step $(GROUP_ABSTRACT_STEP) -- $(MAKE) --no-print-directory -C $(TOP_ROOT) group-abstract-run
+
+group-abstract-run: flow-home
 	mkdir -p $(GROUP_VIEWS) $(GROUP_ABSTRACT)
 	cp $(GROUP_SOURCE_DB) $(GROUP_VIEWS)/
 	sed '/^set_driving_cell/d' $(GROUP_SOURCE_DB:.odb=.sdc) > $(GROUP_VIEWS)/$(GROUP_ABSTRACT_STAGE).sdc
@@ -72,29 +83,27 @@ $(GROUP_ABSTRACT)/voltri_group.lef:
 	$(MAKE) --no-print-directory -C $(TOP_ROOT) group-abstract
 
 # Top stages
+# The partition's views are settings of the top's synthesis, so a new
+# abstract redoes the top from there.
 top-synth: flow-home $(GROUP_ABSTRACT)/voltri_group.lef
-	$(TOP_ORFS) synth
+	$(TOP_FLOW) synth
 
 top-floorplan: top-synth
-	$(TOP_ORFS) floorplan
+	$(TOP_FLOW) floorplan
 
 top-place: top-floorplan
-	$(TOP_ORFS) place
+	$(TOP_FLOW) place
 	$(MAKE) --no-print-directory -C $(TOP_ROOT) top-check top-timing top-image
 
 # Clock tree, routing and GDS
-# Each stage restarts from the database of the stage before it. Plain
-# ORFS targets would rerun every stage whose hook scripts are newer than
-# its database, from the floorplan on.
 top-cts: flow-home
-	$(TOP_ORFS) do-cts
+	$(TOP_FLOW) cts
 
 top-grt: flow-home
-	$(TOP_ORFS) do-grt
+	$(TOP_FLOW) grt
 
 top-final: flow-home
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
-	$(TOP_ORFS) do-gds
+	$(TOP_FLOW) finish
 
 # Clock balance and hold ECO on the routed top, in a variant of its own so
 # that the base results stay as they are. It reads the top's sign-off
@@ -106,9 +115,15 @@ top-final: flow-home
 TOP_ECO = $(TOP_WORK)/results/ihp-sg13g2/voltri_lag/eco
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/voltri_lag/eco
 TOP_BASE_PARASITICS ?= $(TOP_ROOT)/build/signoff/voltri_lag/parasitics
+TOP_ECO_STEP = $(TOP_ECO)/top-eco.stamp $(TOP_RESULTS)/final.stamp \
+	$(addprefix $(TOP_ROOT)/flow/voltri_lag/,eco_clock.tcl eco_hold.tcl eco_drc.tcl eco_balance.tcl) \
+	$(wildcard $(TOP_BASE_PARASITICS)/*.spef)
 
-.PHONY: top-eco
+.PHONY: top-eco top-eco-run
 top-eco: flow-home $(TOP_RESULTS)/6_final.odb
+	$(STAGES) step $(TOP_ECO_STEP) -- $(MAKE) --no-print-directory -C $(TOP_ROOT) top-eco-run
+
+top-eco-run: flow-home
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/voltri_lag/eco_clock.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_clock ECO_BASE_RESULTS=$(TOP_RESULTS) ECO_BASE_REPORTS=$(TOP_REPORTS) \
 		ECO_PARASITICS=$(TOP_BASE_PARASITICS)
@@ -197,6 +212,6 @@ top-netlist: flow-home
 	cmp -s $(TOP_GROUP_PORTS).new $(TOP_GROUP_PORTS) || cp $(TOP_GROUP_PORTS).new $(TOP_GROUP_PORTS)
 	rm $(TOP_GROUP_PORTS).new
 	grep -q endmodule $(TOP_GROUP_PORTS)
-	cd $(TOP_NETLIST_WORK) && env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	cd $(TOP_NETLIST_WORK) && $(STAGES) flow env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 		DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_NETLIST_WORK) \
-		TOP_GROUP_PORTS=$(TOP_GROUP_PORTS) NUM_CORES=$(TOP_THREADS) $(TOP_NETLIST)
+		TOP_GROUP_PORTS=$(TOP_GROUP_PORTS) NUM_CORES=$(TOP_THREADS) -- $(TOP_NETLIST)

@@ -104,10 +104,11 @@ group-eco` and `make top-eco` the ECOs on the routed databases (each after
 its level's sign-off run, whose extraction it reads), and `make
 group-abstract` writes the partition's views, one corner a session.
 
-Every `make` first sets each tracked file's date to that of the commit
-that last changed it (scripts/checkout_dates.sh). The flow compares dates,
-so a build folder kept from an earlier checkout is then not redone from
-synthesis unless the RTL changed. Its later stages compare only the results
-before them, so a stage whose script changed is redone by removing its
-results. Branches are merged with `--no-ff`, since a fast-forward brings in
-commits dated before a build made on the old sources.
+A flow stage of either level is redone, with every stage after it, when
+the content of its settings (flow/voltri_group/STAGE.mk or
+flow/voltri_lag/STAGE.mk), of the scripts and constraints that they name or
+of its inputs changed, and file dates do not count (scripts/stages.sh). The
+ECOs and the partition's abstract follow their inputs the same way, and a
+build folder from before the stage stamps is redone unless `make
+adopt-stamps LEVEL=group` (or `group-eco`, `group-abstract`, `top`,
+`top-eco`) stamps results that are known to come from the current files.
