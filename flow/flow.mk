@@ -83,7 +83,8 @@ group-final: flow-home
 
 # Slew ECO on the routed partition, in a variant of its own so that the base
 # results stay as they are. It reads the base sign-off's extraction, so that
-# run comes first.
+# run comes first. It runs again when the base's final stamp, its script or
+# the extraction changed, and group-eco-run runs it in any case.
 GROUP_BASE = $(GROUP_WORK)/results/ihp-sg13g2/voltri_group/base
 GROUP_ECO = $(GROUP_WORK)/results/ihp-sg13g2/voltri_group/eco
 GROUP_BASE_PARASITICS ?= $(VOLTRI_ROOT)/build/signoff/voltri_group/parasitics

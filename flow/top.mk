@@ -111,7 +111,9 @@ top-final: flow-home
 # alone follows, one session for each mode, on the extraction that the
 # flow's report step makes of the clock ECO, and then the nets that its
 # routing left with violations are routed again. Last, the roots' delays are
-# sized once more on the extraction of the routed ECO.
+# sized once more on the extraction of the routed ECO. As for the partition,
+# it runs again when the base's final stamp, its scripts or the extraction
+# changed, and top-eco-run runs it in any case.
 TOP_ECO = $(TOP_WORK)/results/ihp-sg13g2/voltri_lag/eco
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/voltri_lag/eco
 TOP_BASE_PARASITICS ?= $(TOP_ROOT)/build/signoff/voltri_lag/parasitics

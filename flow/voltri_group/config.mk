@@ -6,10 +6,4 @@ GROUP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 VOLTRI_ROOT := $(abspath $(GROUP_DIR)/../..)
 COMMON_DIR = $(VOLTRI_ROOT)/flow/common
 
-include $(GROUP_DIR)/synth.mk
-include $(GROUP_DIR)/floorplan.mk
-include $(GROUP_DIR)/place.mk
-include $(GROUP_DIR)/cts.mk
-include $(GROUP_DIR)/grt.mk
-include $(GROUP_DIR)/route.mk
-include $(GROUP_DIR)/final.mk
+include $(foreach stage,synth floorplan place cts grt route final,$(GROUP_DIR)/$(stage).mk)

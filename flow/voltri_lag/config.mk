@@ -1,15 +1,7 @@
-# ORFS settings of the voltri_lag top
-# Each stage of the flow reads a file of its own. A changed setting redoes
-# its stage and every later one (scripts/stages.sh), so each setting stands
-# in the file of the first stage that ORFS reads it in.
+# ORFS settings of the voltri_lag top, one file for each stage as in the
+# partition's flow/voltri_group/config.mk
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_DIR = $(TOP_ROOT)/flow/voltri_lag
 COMMON_DIR = $(TOP_ROOT)/flow/common
 
-include $(TOP_DIR)/synth.mk
-include $(TOP_DIR)/floorplan.mk
-include $(TOP_DIR)/place.mk
-include $(TOP_DIR)/cts.mk
-include $(TOP_DIR)/grt.mk
-include $(TOP_DIR)/route.mk
-include $(TOP_DIR)/final.mk
+include $(foreach stage,synth floorplan place cts grt route final,$(TOP_DIR)/$(stage).mk)
