@@ -15,7 +15,8 @@ Each level's ORFS settings now stand in one file for each stage
 ``flow/voltri_lag``), and ``config.mk`` includes them in that order.
 ``scripts/stages.sh`` runs before ORFS and writes a manifest for every stage:
 the fingerprint of the stage before it, the values that ORFS gives the
-settings of the stage's own file, and a SHA-256 of every file named by those
+variables that the stage's own file exports, and a SHA-256 of every file
+named by those
 values (RTL, SDC, hook scripts, libraries, LEF, GDS, the partition's
 abstract), with each Tcl file that such a script sources. A stage whose
 stamp differs from its manifest, or that has results and no stamp, is
@@ -209,7 +210,22 @@ The first run from empty stamped synthesis alone: the result patterns were
 expanded in the work folder instead of the results folder. The reason line
 also came out twice, because ``diff`` under ``pipefail`` ran both of its
 greps. Both were fixed, and (a) to (d) were then run again in a fresh
-folder, so the table gives the runs of the script as committed.
+folder.
+
+The manifests first took every variable that a stage's file set, exported
+or not. The CI netlist then followed the abstract's LEF through
+``GROUP_LEF``, a plain make variable, although that netlist reads the port
+list instead, and ``top-netlist`` was redone after the abstract was built.
+Only exported variables reach ORFS and the hook scripts, so the manifests
+now take those alone. Every stamp of the older form then differed
+(``synth to be cleared, setting COMMON_DIR=./flow/common dropped``), and we
+stamped the results in our folders with ``make adopt-stamps LEVEL=group``
+and ``LEVEL=top``, since their files had not changed, and let the CI
+netlist build again (1 min 7 s). With the abstract built again from the
+placed partition, ``top-netlist`` kept its synthesis while ``top-synth``
+redid it (``file ./build/flow-top/group/voltri_group_fast.lib changed``).
+The rows above ran before this change. The guard gave the same
+``PLACE_DENSITY`` failure after it.
 
 Clock tree, routing, GDS and both ECOs were not run, so their stamps, the
 ``-o`` handling of the final targets (``6_report.log`` and the merged GDS,

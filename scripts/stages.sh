@@ -2,12 +2,12 @@
 # Stage stamps of the physical flow
 #
 # A stage's manifest lists the stamp of the stage before it, the values that
-# ORFS gives the settings of the stage's own file (flow/LEVEL/STAGE.mk, and
-# config.mk for synthesis), and the content of every file that those
-# settings name, with the Tcl files that each of them sources. Results made
-# under another manifest, or under none, are cleared with every later
-# stage. ORFS gets the kept results as old files (make -o), so it builds
-# only what is missing and never goes by file dates.
+# ORFS gives the variables that the stage's own file exports
+# (flow/LEVEL/STAGE.mk, and config.mk for synthesis), and the content of
+# every file that those values name, with the Tcl files that each of them
+# sources. Results made under another manifest, or under none, are cleared
+# with every later stage. ORFS gets the kept results as old files (make -o),
+# so it builds only what is missing and never goes by file dates.
 set -uo pipefail
 shopt -s nullglob
 
@@ -39,17 +39,20 @@ list_file() {
         -e 's|^\s*source (/\S+)\s*$|\1|p' "$path" | tr ' ' '/')
 }
 
-# The first line of a manifest that its stamp lacks
+# The first line of a manifest that its stamp lacks, or the other way round
 change() {
-    local lines line
+    local line state=changed
     [ -f "$1" ] || { echo "no stamp"; return; }
-    lines=$(diff "$1" "$2")
-    line=$(grep -m 1 '^> ' <<< "$lines" || grep -m 1 '^< ' <<< "$lines")
-    line=${line#[<>] }
+    line=$(grep -vxF -f "$1" "$2" | head -n 1)
+    if [ -z "$line" ]; then
+        line=$(grep -vxF -f "$2" "$1" | head -n 1)
+        state=dropped
+    fi
     case $line in
-        file*) echo "${line% *} changed" ;;
-        *) echo "$line" ;;
+        file*) line="${line% *} $state" ;;
+        *) [ $state = changed ] || line="$line dropped" ;;
     esac
+    echo "$line"
 }
 
 work=$(mktemp -d)
@@ -91,7 +94,7 @@ flow|adopt)
     for stage in "${stages[@]}"; do
         files=("$(dirname "$config")/$stage.mk")
         [ $stage = synth ] && files+=("$config")
-        names[$stage]=$(sed -nE 's/^\s*(export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*[?+:]?=.*/\2/p' "${files[@]}" \
+        names[$stage]=$(sed -nE 's/^\s*export\s+([A-Za-z_][A-Za-z0-9_]*)\s*[?+:]?=.*/\1/p' "${files[@]}" \
             2> /dev/null | sort -u | tr '\n' ' ')
     done
 
