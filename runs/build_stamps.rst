@@ -178,12 +178,12 @@ targets.
      - top synthesis, then ``synth kept`` and ``is up to date``
      - 59 s and 8 s
 
-CI ran as ``bash .ci/run`` in a fresh clone of this branch at e3e2e22, with
-an empty ``HOME``, ``CI=true`` and ``taskset -c 0-3``: ``9 passed, 0
-failed`` in 30 min 49 s. Its ``ci-place`` and ``top-netlist`` steps stamped
-their stages (``voltri_group synth stamped`` and so on). Its global
-placement took 15 minutes of the 24 of ``group-ci-place``, since the four
-lanes shared four cores.
+CI ran as ``bash .ci/run`` in a fresh clone of this branch, with an empty
+``HOME``, ``CI=true`` and ``taskset -c 0-3``: ``9 passed, 0 failed`` in 30
+min 49 s at e3e2e22, and again in 29 min 48 s at 4b2050e. Its ``ci-place``
+and ``top-netlist`` steps stamped their stages (``voltri_group synth
+stamped`` and so on). Global placement took 13 to 15 minutes of the 24 of
+``group-ci-place``, since the four lanes shared four cores.
 
 For (c), ORFS on its own (``make -n floorplan`` in a folder touched the
 same way) listed
