@@ -35,25 +35,21 @@ signoff:
 	bash scripts/signoff.sh
 
 # Hand-off views of both levels, from the final databases (the partition's
-# after its slew ECO, the top's after its clock and hold ECO), the partition's views and the parasitics that the
-# sign-off runs extracted
-HANDOFF = $(BUILD)/handoff
-GROUP_FINAL = $(BUILD)/flow-group/results/ihp-sg13g2/voltri_group/eco
-TOP_FINAL = $(BUILD)/flow-top/results/ihp-sg13g2/voltri_lag/eco
+# after its slew ECO, the top's after its clock and hold ECO), the
+# partition's abstract and the ECO sign-off runs' netlists, parasitics and
+# resolved constraints (scripts/handoff.sh). It fails naming every view
+# that is missing or empty.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_GROUP_RESULTS ?= $(BUILD)/flow-group/results/ihp-sg13g2/voltri_group/eco
+HANDOFF_TOP_RESULTS ?= $(BUILD)/flow-top/results/ihp-sg13g2/voltri_lag/eco
+HANDOFF_GROUP_SIGNOFF ?= $(BUILD)/signoff/voltri_group_eco
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/voltri_lag_eco
+HANDOFF_VIEWS ?= $(BUILD)/flow-top/group
 
 handoff:
-	mkdir -p $(HANDOFF)/voltri_group $(HANDOFF)/voltri_lag
-	for level in voltri_group:voltri_group_eco:$(GROUP_FINAL) voltri_lag:voltri_lag_eco:$(TOP_FINAL); do \
-		name=$${level%%:*}; rest=$${level#*:}; run=$${rest%%:*}; results=$${rest#*:}; \
-		for view in gds v sdc; do \
-			cp $$results/6_final.$$view $(HANDOFF)/$$name/$$name.$$view || exit 1; \
-		done; \
-		for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-			cp $(BUILD)/signoff/$$run/parasitics/$$corner.spef $(HANDOFF)/$$name/$$name.$$corner.spef || exit 1; \
-		done; \
-	done
-	cp $(BUILD)/flow-top/group/voltri_group.lef $(BUILD)/flow-top/group/voltri_group_*.lib $(HANDOFF)/voltri_group/
-	cp constraints/voltri_group.sdc constraints/voltri_lag.sdc $(HANDOFF)/
+	HANDOFF=$(HANDOFF) HANDOFF_GROUP_RESULTS=$(HANDOFF_GROUP_RESULTS) HANDOFF_TOP_RESULTS=$(HANDOFF_TOP_RESULTS) \
+		HANDOFF_GROUP_SIGNOFF=$(HANDOFF_GROUP_SIGNOFF) HANDOFF_TOP_SIGNOFF=$(HANDOFF_TOP_SIGNOFF) \
+		HANDOFF_VIEWS=$(HANDOFF_VIEWS) bash scripts/handoff.sh
 
 # Cells of each level at its first synthesis (runs/sizing.rst)
 count:
