@@ -106,6 +106,30 @@ start of their MD5 sum.
 A path crosses the boundary when it passes a pin of a partition instance,
 so both directions count, top to partition and partition to top.
 
+For the hand-off each session also writes the worst paths in full to
+``FLAT_HANDOFF/MODE_CORNER/`` (``build/handoff/flat`` by default), and an
+excerpt of them beside its summary (``MODE_CORNER_paths.txt``), which
+``make flat-timing`` requires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``setup.rpt``, ``hold.rpt``
+     - the worst 50 endpoints of each path group, clock paths expanded
+   * - ``setup_boundary.rpt``, ``hold_boundary.rpt``
+     - the worst 20 paths of each group through a partition pin
+   * - ``hold_spine.rpt``
+     - for each partition and direction, the three worst hold paths between
+       a register of the top and one of the partition's port registers
+   * - ``MODE_CORNER_paths.txt``
+     - one line for each of the ten worst endpoints, the ten worst through
+       a partition pin, the worst spine path of each partition and
+       direction, and the worst setup and hold slack through every port
+       group of both levels (the four copies of a partition pin together,
+       the top's ports with their group number as ``ag*`` and ``up*``)
+
 Clock measurements
 ------------------
 

@@ -21,6 +21,10 @@ FLAT_WORK ?= $(FLAT_ROOT)/build/flat
 FLAT_REPORTS ?= $(FLAT_WORK)/reports
 FLAT_SUMMARIES ?= $(FLAT_ROOT)/runs/flat/eco
 
+# The worst paths of each session in full go to the hand-off folder, and
+# an excerpt of them beside the summary (MODE_CORNER_paths.txt)
+FLAT_HANDOFF ?= $(FLAT_ROOT)/build/handoff/flat
+
 # FLAT_NO_SPEF=1 times without parasitics, for development before routing.
 # Such a run is no sign-off figure.
 FLAT_NO_SPEF ?= 0
@@ -59,13 +63,14 @@ flat-timing:
 		fi; \
 		grep -E '^(setup|hold): |^(pass|FAIL): |^annotation: ' $$summary | sed "s/^/$$session: /"; \
 		grep -q '^result: pass$$' $$summary || { grep '^result: ' $$summary | sed "s/^/$$session: /"; failed=1; }; \
+		test -s $(FLAT_SUMMARIES)/$${session}_paths.txt || { echo "$$session: FAIL, no path excerpt"; failed=1; }; \
 	done; \
 	exit $$failed
 
 flat-session-%:
 	mkdir -p $(FLAT_REPORTS)/$*
-	$(call FLAT_STA,$*,$(FLAT_REPORTS)/$*,$(FLAT_SUMMARIES)/$*.txt,FLAT_CLOCK_CHECK=$(if $(filter func_slow,$*),1,0)) \
-		> $(FLAT_REPORTS)/$*.log 2>&1
+	$(call FLAT_STA,$*,$(FLAT_REPORTS)/$*,$(FLAT_SUMMARIES)/$*.txt,FLAT_CLOCK_CHECK=$(if $(filter func_slow,$*),1,0) \
+		FLAT_PATHS=$(FLAT_HANDOFF)/$* FLAT_EXCERPT=$(FLAT_SUMMARIES)/$*_paths.txt) > $(FLAT_REPORTS)/$*.log 2>&1
 
 # Fault cases of the clock checks, in func at the slow corner. Each must
 # fail: every check against limits below any real tree, and the tap check

@@ -27,6 +27,15 @@ set groups {u_group0 u_group1 u_group2 u_group3}
 set script_dir [file dirname [file normalize [info script]]]
 file mkdir $reports [file dirname $summary_file]
 file delete $summary_file
+
+# Paths in full for the hand-off, and their excerpt
+set paths_dir [expr {[info exists ::env(FLAT_PATHS)] ? $::env(FLAT_PATHS) : ""}]
+set excerpt [dict create]
+if {$paths_dir ne ""} {
+    set excerpt_file [need FLAT_EXCERPT]
+    file delete $excerpt_file
+    file mkdir $paths_dir
+}
 set session_start [clock seconds]
 
 proc step {name} {
@@ -38,6 +47,22 @@ set summary {}
 proc note {line} {
     lappend ::summary $line
     puts $line
+}
+
+# Files by their path in the project, inputs with the start of their MD5 sum
+proc project_path {path} {
+    set root [file dirname $::script_dir]
+    if {[string first $root/ $path] == 0} {
+        return [string range $path [string length $root/] end]
+    }
+    return $path
+}
+
+proc shown {path} {
+    if {![file exists $path]} {
+        return $path
+    }
+    return "[project_path $path] (md5 [string range [lindex [exec md5sum $path] 0] 0 11])"
 }
 
 # Libraries
@@ -271,6 +296,36 @@ proc path_records {args} {
     return $records
 }
 
+# Hold paths from a register of one unit through the pins of a partition to
+# a register of the other, worst first. Each record adds the launch and the
+# capture clock pin, and the last pin that their clock paths share.
+proc spine_paths {group pin_direction from_unit to_unit} {
+    set through [get_pins -filter "direction == $pin_direction" $group/*]
+    set records {}
+    foreach path_end [find_timing_paths -path_delay min -through $through -group_path_count 100 -endpoint_path_count 1] {
+        set start [get_property $path_end startpoint]
+        set end [get_property $path_end endpoint]
+        if {[unit_of $start] ne $from_unit || [unit_of $end] ne $to_unit} {
+            continue
+        }
+        set launch [lreverse [lmap pin [[$path_end path] pins] {get_full_name $pin}]]
+        set capture [lreverse [lmap pin [[$path_end target_clk_path] pins] {get_full_name $pin}]]
+        set common ""
+        foreach launch_pin $launch capture_pin $capture {
+            if {$launch_pin ne $capture_pin} {
+                break
+            }
+            set common $launch_pin
+        }
+        lappend records [list [get_property $path_end slack] [get_full_name $start] [get_full_name $end] \
+            $from_unit $to_unit [get_full_name $start] [lindex $capture end] $common]
+    }
+    if {![llength $records]} {
+        fail "no hold path from $from_unit to $to_unit through the $pin_direction pins of $group"
+    }
+    lsort -real -index 0 $records
+}
+
 proc record_line {record} {
     lassign $record slack start end start_unit end_unit
     format "%9.3f  %-8s %-8s %s -> %s" $slack $start_unit $end_unit $start $end
@@ -281,6 +336,7 @@ set timing_failures {}
 set boundary [get_pins [lmap group $groups {string cat $group /*}]]
 set check_args {-endpoint_path_count 1 -digits 3}
 set detail_args {-fields {slew cap fanout input_pin} -format full_clock_expanded}
+
 if {![flag FLAT_CLOCK_ONLY]} {
     foreach side {max min} {
         set check [expr {$side eq "max" ? "setup" : "hold"}]
@@ -336,6 +392,76 @@ if {![flag FLAT_CLOCK_ONLY]} {
         report_checks -path_delay $side {*}$check_args -group_path_count 20 -format end >> $file
         report_checks -path_delay $side {*}$check_args -group_path_count 5 {*}$detail_args >> $file
         report_checks -path_delay $side -through $boundary {*}$check_args -group_path_count 1 {*}$detail_args >> $file
+
+        if {$paths_dir ne ""} {
+            set worst [path_records -path_delay $side -group_path_count 10 -endpoint_path_count 1]
+            dict set excerpt "$check, worst endpoints" [lmap record [lrange [lsort -real -index 0 $worst] 0 9] {record_line $record}]
+            dict set excerpt "$check through a partition pin" [lmap record [lrange $crossing_worst 0 9] {record_line $record}]
+            report_checks -path_delay $side {*}$check_args -group_path_count 50 -sort_by_slack {*}$detail_args \
+                > $paths_dir/$check.rpt
+            report_checks -path_delay $side -through $boundary {*}$check_args -group_path_count 20 -sort_by_slack \
+                {*}$detail_args > $paths_dir/${check}_boundary.rpt
+        }
+    }
+
+    # Hold between the spine and the port registers of each partition
+    if {$paths_dir ne ""} {
+        step "report spine hold"
+        set spine_file $paths_dir/hold_spine.rpt
+        file delete $spine_file
+        set spine {}
+        foreach group $groups {
+            foreach {pin_direction from_unit to_unit} [list input top $group output $group top] {
+                set records [spine_paths $group $pin_direction $from_unit $to_unit]
+                lappend spine [lindex $records 0]
+                foreach record [lrange $records 0 2] {
+                    set ends [list [get_pins -quiet [lindex $record 1]] [get_pins -quiet [lindex $record 2]]]
+                    if {[llength [concat {*}$ends]] != 2} {
+                        fail "pins of the spine path [lindex $record 1] -> [lindex $record 2] not found by name"
+                    }
+                    report_checks -path_delay min -from [lindex $ends 0] -to [lindex $ends 1] \
+                        {*}$check_args {*}$detail_args >> $spine_file
+                }
+            }
+        }
+        dict set excerpt "hold between the spine and each partition's port registers, worst of each direction" \
+            [lmap record $spine {record_line $record}]
+
+        # Worst slack through each port group, the four partitions' pins
+        # together and the top's ports by name, bus bits and group numbers
+        # alike (ag*_rx_data)
+        step "report port groups"
+        set port_groups [dict create]
+        foreach pin [get_pins [lmap group $groups {string cat $group /*}]] {
+            if {[get_property $pin name] ne "clk"} {
+                dict lappend port_groups [list partition [regsub {\[\d+\]$} [get_property $pin name] {}] \
+                    [get_property $pin direction]] $pin
+            }
+        }
+        foreach port [get_ports *] {
+            set name [regsub {^(ag|up)\d+_} [regsub {\[\d+\]$} [get_name $port] {}] {\1*_}]
+            if {$name ne "clk"} {
+                dict lappend port_groups [list top $name [get_property $port direction]] $port
+            }
+        }
+        set lines {}
+        foreach key [lsort [dict keys $port_groups]] {
+            set objects [dict get $port_groups $key]
+            lassign $key level name direction
+            set ends [expr {$level eq "partition" ? "-through" : $direction eq "input" ? "-from" : "-to"}]
+            set slacks {}
+            foreach side {max min} {
+                set worst [lsort -real [lmap path_end [find_timing_paths -path_delay $side $ends $objects -group_path_count 1] \
+                    {get_property $path_end slack}]]
+                if {[llength $worst]} {
+                    lappend slacks [format %.3f [lindex $worst 0]]
+                } else {
+                    lappend slacks none
+                }
+            }
+            lappend lines [format "  %-9s %-18s %-6s %4d %9s %9s" $level $name $direction [llength $objects] {*}$slacks]
+        }
+        dict set excerpt "worst slack through each port group (level, group, direction, pins, setup, hold in ns)" $lines
     }
 
     step "report other checks"
@@ -361,18 +487,18 @@ if {$clock_failures} {
     lappend failures "$clock_failures clock checks"
 }
 
-# Input files by their path in the project and the start of their MD5 sum
-proc shown {path} {
-    if {![file exists $path]} {
-        return $path
+if {[dict size $excerpt]} {
+    set channel [open $excerpt_file w]
+    puts $channel "Worst paths of voltri_lag, mode $mode, corner $corner, written by scripts/flat_timing.tcl"
+    puts $channel "Inputs as in [file tail $summary_file], the paths in full in [project_path $paths_dir]."
+    puts $channel "Paths: slack (ns), start unit, end unit, start -> end"
+    dict for {title lines} $excerpt {
+        puts $channel "\n$title"
+        puts $channel [join $lines \n]
     }
-    set root [file dirname $::script_dir]
-    set name $path
-    if {[string first $root/ $name] == 0} {
-        set name [string range $name [string length $root/] end]
-    }
-    return "$name (md5 [string range [lindex [exec md5sum $path] 0] 0 11])"
+    close $channel
 }
+
 set channel [open $summary_file w]
 puts $channel "Flat timing of voltri_lag, mode $mode, corner $corner, written by scripts/flat_timing.tcl"
 puts $channel "top netlist: [shown $top_netlist]$top_edit"
