@@ -130,6 +130,31 @@ excerpt of them beside its summary (``MODE_CORNER_paths.txt``), which
        group of both levels (the four copies of a partition pin together,
        the top's ports with their group number as ``ag*`` and ``up*``)
 
+H-tree report
+-------------
+
+``make htree-report`` reports the tree of ``clk`` on the same inputs. It runs
+the ``func`` session at slow and at fast with the clock measurements alone
+(``FLAT_CLOCK_ONLY=1``), and ``scripts/htree_arrivals.tcl`` then writes one
+fact a line from what ``check_clock.tcl`` measured. A third session reads the
+top's final database (``HTREE_DB``) with ``scripts/htree_wires.tcl`` for the
+tree's wire by layer, its buffers and the partitions' orientations, and
+``scripts/htree_report.py`` writes the report from the three: in full to
+``build/handoff/htree.txt`` and short to ``runs/htree.txt``.
+
+It gives each tap's arrival and the spread of the four, each partition's
+insertion from its tap to its first and last flip-flop and to its SRAM
+clock pins, the top's registers by the root of their tree, the flat skew
+figures of ``clock.rpt`` at both corners, and the hold paths between the
+spine and the partitions' port registers. For each such path the report
+gives the clock delay from the last pin that launch and capture share to
+each clock pin, and the OCV there, which is half the difference of late and
+early arrival at each clock pin less that at the common pin. The clock
+checks' verdicts stay with ``make flat-timing``, so the report target reads
+the sessions' facts and not their exit codes. It fails when a session left
+no facts, when an H-tree net of the database is not routed, or when the
+database and the netlist disagree on the tree's buffers.
+
 Clock measurements
 ------------------
 

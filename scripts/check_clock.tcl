@@ -129,6 +129,7 @@ foreach unit $units {
 # several. Antenna diodes on the net are no such cells.
 set taps {}
 set tap_lines {}
+set tap_loads [dict create]
 foreach group $groups {
     set loads {}
     foreach pin [get_pins -of_objects [get_nets $group/clk]] {
@@ -141,6 +142,7 @@ foreach group $groups {
         clock_fail "$group/clk drives nothing inside the partition"
         return
     }
+    dict set tap_loads $group $loads
     set times [lmap pin $loads {expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}}]
     lappend taps [mean $times]
     lappend tap_lines [format "  %-9s %8.3f ns at %d loads, first %s" $group [mean $times] [llength $loads] [get_full_name [lindex $loads 0]]]

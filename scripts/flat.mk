@@ -101,3 +101,31 @@ flat-clock-fault:
 	fi; \
 	grep -h '^FAIL: ' $(FLAT_FAULT)/tight.txt $(FLAT_FAULT)/slow_tap.txt 2>/dev/null; \
 	exit $$failed
+
+# H-tree report
+# The flat sessions in func at slow and at fast give the arrivals, with the
+# clock measurements, whose verdicts belong to make flat-timing, so their
+# exit codes are not read here. A session on the top's final database gives
+# the wires and buffers. The report fails when any of the three left no
+# facts.
+HTREE_DB ?= $(FLAT_ROOT)/build/flow-top/results/ihp-sg13g2/voltri_lag/eco/6_final.odb
+HTREE_WORK ?= $(FLAT_WORK)/htree
+HTREE_FULL ?= $(FLAT_ROOT)/build/handoff/htree.txt
+HTREE_SHORT ?= $(FLAT_ROOT)/runs/htree.txt
+HTREE_FACTS = FLAT_CLOCK_ONLY=1 FLAT_CLOCK_CHECK=1 FLAT_HTREE=$(HTREE_WORK)
+
+.PHONY: htree-report
+htree-report:
+	mkdir -p $(HTREE_WORK) $(dir $(HTREE_FULL)) $(dir $(HTREE_SHORT))
+	rm -f $(HTREE_WORK)/*.tsv
+	$(call FLAT_STA,func_slow,$(HTREE_WORK)/func_slow,$(HTREE_WORK)/func_slow.txt,$(HTREE_FACTS)/slow.tsv) \
+		> $(HTREE_WORK)/func_slow.log 2>&1 & \
+	$(call FLAT_STA,func_fast,$(HTREE_WORK)/func_fast,$(HTREE_WORK)/func_fast.txt,$(HTREE_FACTS)/fast.tsv) \
+		> $(HTREE_WORK)/func_fast.log 2>&1 & \
+	HTREE_DB=$(HTREE_DB) HTREE_WIRES=$(HTREE_WORK)/wires.tsv openroad -exit -no_init -no_splash -threads 1 \
+		$(FLAT_ROOT)/scripts/htree_wires.tcl > $(HTREE_WORK)/wires.log 2>&1 & \
+	wait
+	python3 $(FLAT_ROOT)/scripts/htree_report.py --slow $(HTREE_WORK)/slow.tsv --fast $(HTREE_WORK)/fast.tsv \
+		--wires $(HTREE_WORK)/wires.tsv --full $(HTREE_FULL) --short $(HTREE_SHORT) \
+		|| { echo "htree-report: see the logs in $(HTREE_WORK)"; exit 1; }
+	cat $(HTREE_SHORT)

@@ -317,8 +317,9 @@ proc spine_paths {group pin_direction from_unit to_unit} {
             }
             set common $launch_pin
         }
+        set launch_clock [lindex $launch [lsearch -exact $launch [get_full_name $start]]-1]
         lappend records [list [get_property $path_end slack] [get_full_name $start] [get_full_name $end] \
-            $from_unit $to_unit [get_full_name $start] [lindex $capture end] $common]
+            $from_unit $to_unit $launch_clock [lindex $capture end] $common]
     }
     if {![llength $records]} {
         fail "no hold path from $from_unit to $to_unit through the $pin_direction pins of $group"
@@ -476,6 +477,12 @@ set clock_failures 0
 if {[flag FLAT_CLOCK_CHECK]} {
     step "clock measurements"
     source $script_dir/check_clock.tcl
+}
+
+# H-tree figures for make htree-report
+if {[info exists ::env(FLAT_HTREE)] && $::env(FLAT_HTREE) ne ""} {
+    step "H-tree figures"
+    source $script_dir/htree_arrivals.tcl
 }
 
 # Summary

@@ -70,7 +70,8 @@ in_background scan-sim-top make scan-sim-top
 step flat-timing make flat-timing
 step xcheck make xcheck
 
-# Hand-off views
+# H-tree report and hand-off views
+step htree-report make htree-report
 step handoff make handoff
 
 # Whole sign-off runs and the scan shift simulations
