@@ -1,0 +1,556 @@
+Integration of VOLTRI-LAG
+=========================
+
+VOLTRI-LAG is one hard block, ``voltri_lag``, of 3,320.16 x 5,182.38 um in
+IHP SG13G2. It runs on one clock, ``clk`` at 125 MHz, and one supply pair,
+VDD at 1.2 V and VSS. Inside it stand four copies of the hardened partition
+``voltri_group`` around a cross-shaped spine that holds the top's own logic,
+the member table and the H-tree of ``clk``. This note is for the engineer
+who places the block in a chip. It says what the block expects at its
+boundary and which views describe it. What the ports mean is in the
+interface specification (Interface of VOLTRI-LAG), and how the block is
+built is in the plan (Plan of VOLTRI-LAG).
+
+``make handoff`` collects the views in ``build/handoff`` from the final
+databases and the sign-off runs of both levels. ``make flat-timing`` adds
+the path reports of the flat design (``build/handoff/flat``) and ``make
+htree-report`` the H-tree report (``build/handoff/htree.txt``, short form in
+``runs/htree.txt``).
+
+Figures below name the run they come from. Most come from the fourth top and
+the partition under it, both after their ECO (run record "Routing of
+voltri_lag, fourth run", and ``make flat-timing`` on those databases in
+runs/flat/eco). The closing build replaces them, and a figure marked "from
+the closing run" has not been measured yet.
+
+Pins
+----
+
+Signal pins lie on the die edge at the height or the place of the logic
+they feed, so the chip's wiring should arrive from the side given here.
+The rows on the north and south edges are centred on the vertical arm of the
+spine (x about 1,660 um), with a pitch that ``flow/voltri_lag/pins.tcl``
+takes from the arm's width.
+
+.. list-table:: Top pins by edge
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - place
+   * - west
+     - ``ag0_rx_*`` (48) and ``ag1_rx_*`` (48)
+     - Metal3
+     - each level with the receive pin of ``u_group0`` or ``u_group1`` that it feeds
+   * - east
+     - ``ag2_rx_*`` (48) and ``ag3_rx_*`` (48)
+     - Metal3
+     - each level with the receive pin of ``u_group2`` or ``u_group3``
+   * - north
+     - ``up0_tx_*``, ``up1_tx_*``, ``up_link_up``, ``cr_*``, ``up2_tx_*``,
+       ``up3_tx_*``, west to east (190)
+     - Metal2
+     - one row over the arm, 1.44 um apart, above the member egress stages
+   * - south
+     - ``scan_in``/``scan_out`` 0 to 7, ``axil_*``, ``aclk_phase``,
+       ``scan_en``, ``test_mode``, scan 16 to 19, scan 8 to 15, west to
+       east (157)
+     - Metal2
+     - one row under the arm, 1.92 um apart, below the AXI4-Lite slave
+   * - south, at the southwest corner
+     - ``clk``, ``rst_n``, ``rst_axil_n`` at x = 12.0, 16.8 and 21.6 um
+     - Metal2
+     - beside the chip's clock buffer
+   * - top face
+     - VDD and VSS
+     - TopMetal2
+     - straps across the die, see Power
+
+Each scan pair is ``scan_in[i]`` followed by ``scan_out[i]``. The access
+pins follow the partition's receive pins, so their order along the edge
+turns with the partition (port 0 is lowest in ``u_group0`` and
+``u_group2``, highest in ``u_group1`` and ``u_group3``).
+
+Partitions
+----------
+
+The partition is drawn as the northwest copy (R0). Its receive pins are on
+its west edge, and every other pin and the clock tap are in one cluster at
+the middle of its east edge. Its abstract declares ``SYMMETRY X Y``, and
+each copy is turned so that its receive pins face the die edge and its
+cluster faces the arm. The Liberty views and the SPEF of the partition hold
+for every copy, whatever its orientation.
+
+.. list-table:: Partition instances
+   :header-rows: 1
+
+   * - instance
+     - place
+     - orientation
+     - origin (um)
+     - access group
+     - scan chains
+     - registers (AXI4-Lite)
+   * - ``u_group0``
+     - northwest
+     - R0
+     - 30.00, 2,611.14
+     - ``ag0``
+     - 0 to 3
+     - 0x1000 to 0x13FF
+   * - ``u_group1``
+     - southwest
+     - MX
+     - 30.00, 31.08
+     - ``ag1``
+     - 4 to 7
+     - 0x1400 to 0x17FF
+   * - ``u_group2``
+     - northeast
+     - MY
+     - 1,850.16, 2,611.14
+     - ``ag2``
+     - 8 to 11
+     - 0x1800 to 0x1BFF
+   * - ``u_group3``
+     - southeast
+     - R180
+     - 1,850.16, 31.08
+     - ``ag3``
+     - 12 to 15
+     - 0x1C00 to 0x1FFF
+
+The origins are those that ``flow/voltri_lag/floorplan.tcl`` gives on the
+current outlines, as read from a top rebuilt on these sources up to global
+routing. ``make handoff`` writes those of the closing build, read from the
+top's DEF, into ``voltri_group/orientation.txt``.
+
+Clocks and resets
+-----------------
+
+``clk`` is driven by the chip's clock buffer at the southwest corner, and
+the constraints take an ``sg13g2_buf_8`` as its driver. The H-tree carries it
+along the south channel to the arm, up to the center of the die and from
+there north and south to the four partition taps. The top's own registers
+hang from the branch ends and the center through delays sized so that they
+arrive with the partitions' registers. ``axil_clk`` is made inside, where a
+clock gate passes every other ``clk`` pulse, and ``aclk_phase`` is high in
+each core cycle that ends with an ``axil_clk`` edge. The chip needs no clock of
+its own for AXI4-Lite.
+
+.. list-table:: Clock arrivals, func, slow, from the clk pin
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - limit
+     - run
+   * - tap of ``u_group0`` to ``u_group3``
+     - 1.840, 1.815, 1.843, 1.817 ns
+     -
+     - flat timing of the fourth top's ECO (runs/flat/eco, func, slow)
+   * - spread of the four taps
+     - 0.028 ns
+     - 0.120 ns
+     - the same
+   * - partition registers from the tap, mean
+     - 1.977 ns
+     -
+     - partition ECO on the 2,540.16 um outline (run record "Routing of
+       voltri_lag, fourth run")
+   * - insertion, latest register
+     - 4.276 ns
+     - 5.1 ns
+     - flat timing of the fourth top's ECO
+   * - top registers against the partitions'
+     - 3.823 against 3.820 ns
+     - 0.1 ns apart
+     - the same
+   * - arrivals at fast, each partition's first and last flip-flop and SRAM
+       clock pins, the H-tree's wire by layer
+     - from the closing run
+     -
+     - ``make htree-report`` (runs/htree.txt)
+
+The partitions' SRAMs are clocked about 1 ns before their flip-flops in
+that run, which stands open (see Open items).
+
+Both resets are asynchronous and active low. Inside, each passes a reset
+synchronizer on ``clk``, so both are asserted and released in step with
+``clk``. The chip may drive each one alone:
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what the chip sees meanwhile
+   * - ``rst_n`` (core)
+     - the partitions, the member table pipeline (then swept in 256
+       cycles), the member egress stages, the credit decoder, the
+       registers and counters, and the frames in the buffers
+     - ``agN_rx_ready`` and ``cr_ready`` low, every uplink closes with one
+       error word afterwards, AXI4-Lite answers SLVERR
+   * - ``rst_axil_n`` (AXI4-Lite)
+     - the AXI4-Lite slave and the ``axil_clk`` divider
+     - ``aclk_phase`` low, ``axil_clk`` stopped and the AXI ready outputs
+       low until the configuration bus is idle, with configuration, table
+       and traffic unchanged
+
+The constraints give the path from each reset pin to its synchronizer (in
+``shift``, to the flip-flops' reset pins) at most half a period, 4 ns in
+``func`` and 20 ns in ``shift``, counted from the ``clk`` edge without clock
+latency, and check no hold on it.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival of the level's registers,
+not from the clock pin: each input and output delay is set against the
+register whose ``clk`` arrival is nearest that mean (``-reference_pin``).
+The chip should therefore budget its side of a path from the same point,
+about 3.8 ns after the ``clk`` pin at slow in the fourth top. Every minimum
+is 0. Outputs drive 15 fF. In ``shift`` every port of the top has 50% of
+the 40 ns shift period against ``clk``.
+
+.. list-table:: Top port groups
+   :header-rows: 1
+
+   * - group
+     - direction
+     - delay, func
+     - delay, shift
+     - reference
+     - driver or load
+     - worst slack
+   * - ``agN_rx_valid``, ``_data``, ``_last``, ``_error``
+     - in
+     - 3.6 ns (45%)
+     - 20 ns
+     - ``clk`` registers' mean
+     - ``sg13g2_buf_2``
+     - from the closing run
+   * - ``agN_rx_ready``
+     - out
+     - 3.6 ns
+     - 20 ns
+     - ``clk`` registers' mean
+     - 15 fF
+     - from the closing run
+   * - ``upM_tx_*``
+     - out
+     - 4.0 ns (50%)
+     - 20 ns
+     - ``clk`` registers' mean
+     - 15 fF
+     - from the closing run
+   * - ``upM_tx_ready``, ``up_link_up``
+     - in
+     - 4.0 ns
+     - 20 ns
+     - ``clk`` registers' mean
+     - ``sg13g2_buf_2``
+     - from the closing run
+   * - ``cr_valid``, ``cr_data``
+     - in
+     - 4.0 ns
+     - 20 ns
+     - ``clk`` registers' mean
+     - ``sg13g2_buf_2``
+     - from the closing run
+   * - ``cr_ready``
+     - out
+     - 4.0 ns
+     - 20 ns
+     - ``clk`` registers' mean
+     - 15 fF
+     - from the closing run
+   * - ``axil_*`` inputs
+     - in
+     - 8.8 ns (55% of 16 ns)
+     - 20 ns
+     - ``axil_clk`` registers' mean (``clk`` in shift)
+     - ``sg13g2_buf_2``
+     - from the closing run
+   * - ``axil_*`` outputs
+     - out
+     - 8.8 ns
+     - 20 ns
+     - ``axil_clk`` registers' mean (``clk`` in shift)
+     - 15 fF
+     - from the closing run
+   * - ``aclk_phase``, ``scan_out``
+     - out
+     - 4.0 ns
+     - 20 ns
+     - ``clk`` registers' mean
+     - 15 fF
+     - from the closing run
+   * - ``scan_in``
+     - in
+     - 4.0 ns
+     - 20 ns
+     - ``clk`` registers' mean
+     - ``sg13g2_buf_2``
+     - from the closing run
+   * - ``scan_en``, ``test_mode``
+     - in
+     - held at 0
+     - held at 1
+     - none
+     - ``sg13g2_buf_2``
+     - not timed
+   * - ``rst_n``, ``rst_axil_n``
+     - in
+     - 0, then at most 4 ns inside
+     - 0, then at most 20 ns inside
+     - the ``clk`` edge itself
+     - ``sg13g2_buf_2``
+     - from the closing run
+   * - ``clk``
+     - in
+     -
+     -
+     -
+     - ``sg13g2_buf_8``
+     -
+
+The partition's budgets are its own SDC. Every partition port is
+registered at the partition's edge, and every top signal to a partition
+passes one register in ``vl_group_port``, so each side owns one
+register-to-pin half of an 8 ns path. The partition gives 55% of the
+period to the outside in both directions. These budgets matter to the chip
+only through the top, whose flat timing checks both halves at once.
+
+.. list-table:: Partition port groups (each of the four copies)
+   :header-rows: 1
+
+   * - group
+     - direction
+     - delay, func
+     - delay, shift
+     - worst slack
+   * - ``rx_valid``, ``rx_data``, ``rx_last``, ``rx_error``
+     - in
+     - 4.4 ns (55%)
+     - 22 ns (55%)
+     - from the closing run
+   * - ``rx_ready``
+     - out
+     - 4.4 ns
+     - 22 ns
+     - from the closing run
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 4.4 ns
+     - 22 ns
+     - from the closing run
+   * - ``cfg_ready``, ``cfg_rvalid``, ``cfg_rdata``, ``cfg_error``
+     - out
+     - 4.4 ns
+     - 22 ns
+     - from the closing run
+   * - ``crd_valid``, ``crd_ecid``, ``crd_tc``, ``crd_count``
+     - in
+     - 4.4 ns
+     - 22 ns
+     - from the closing run
+   * - ``crd_match``, ``req_*``
+     - out
+     - 4.4 ns
+     - 22 ns
+     - from the closing run
+   * - ``rsp_*``, ``eg_credit``, ``done_valid``, ``done_discard``
+     - in
+     - 4.4 ns
+     - 22 ns
+     - from the closing run
+   * - ``eg_valid``, ``eg_data``, ``eg_last``, ``eg_bytes``
+     - out
+     - 4.4 ns
+     - 22 ns
+     - from the closing run
+   * - ``rst_n``, ``scan_in``
+     - in
+     - 4.4 ns
+     - 22 ns
+     - from the closing run
+   * - ``scan_out``
+     - out
+     - 4.4 ns
+     - 22 ns
+     - from the closing run
+
+Every input of the partition is driven by an ``sg13g2_buf_2`` in its SDC,
+its ``clk`` by an ``sg13g2_buf_8``, and every output drives 15 fF. The
+reference is the partition register nearest the mean ``clk`` arrival of its
+own registers. ``scan_en`` and ``test_mode`` are held by case analysis in
+both modes.
+
+Flat timing of the fourth top found the worst path through any partition
+pin at +0.314 ns of setup (``func``, slow) and +0.144 ns of hold (fast, both
+modes). Each flat timing session now writes the worst setup and hold slack
+of every port group of both levels to runs/flat/eco/MODE_CORNER_paths.txt,
+which fills the last columns above from the closing run.
+
+Scan
+----
+
+The block has full scan in 20 chains, each on its own pair of pins. Chains
+``4g`` to ``4g+3`` run through partition ``u_groupg``, and chains 16 to 19
+through the top's own flip-flops.
+
+.. list-table:: Scan chains (fourth top's ECO netlists, run record "Scan shift simulation", section "Final netlists")
+   :header-rows: 1
+
+   * - chains
+     - flip-flops each
+     - pins
+   * - 0 to 15, four per partition
+     - 2,516 or 2,517 (10,065 a partition)
+     - ``scan_in[i]``, ``scan_out[i]``
+   * - 16 to 19, the top
+     - 1,979 (7,916 in all)
+     - ``scan_in[i]``, ``scan_out[i]``
+
+To shift, the chip holds both resets inactive, raises ``test_mode`` and then
+``scan_en``, and clocks ``clk`` at the shift period of 40 ns, one bit per
+cycle from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` opens every clock
+gate, stops the ``axil_clk`` division so that the AXI4-Lite registers shift
+on ``clk``, and passes the reset pins around the synchronizers. While
+``test_mode`` is low each ``scan_out`` pin is held low by an AND gate, and
+in normal operation both ``test_mode`` and ``scan_en`` must be 0.
+
+Power
+-----
+
+The block has one supply pair and no internal switches. Its supply pins
+are the TopMetal2 straps, VDD and VSS pairs 10 um apart (6 um wide) that
+run across the whole die from the west edge to the east edge, one pair about
+every 75.8 um of height. The chip must feed every strap at both ends, on
+the west and on the east die edge. Under them the top's TopMetal1 straps
+run north to south in the channels and the spine, and inside each partition
+its own TopMetal1 straps are its supply pins, joined to the top's
+TopMetal2 straps by vias.
+
+The static drop budget of 3% is shared as 1.5% for each level, because the
+drops of the two levels add. The drop inside the chip's own grid comes on
+top of these.
+
+.. list-table:: Static IR drop, ideal supplies at the pins
+   :header-rows: 1
+
+   * - level
+     - budget
+     - measured
+     - run
+   * - top, to the partitions' pins
+     - 1.5%
+     - 0.23% (2.80 mV)
+     - sign-off run of the fourth top's ECO
+   * - partition, from its TopMetal1 straps
+     - 1.5%
+     - 0.09% (1.07 mV)
+     - sign-off run of the partition's ECO
+   * - closing build
+     - 1.5% each
+     - from the closing run
+     - its sign-off runs
+
+The same runs estimate 295.4 mW for the block at 125 MHz, of which
+51.55 mW for each partition, from activity of a simulation without cell
+delays. The supply grid carries at most 0.47 of the LEF's DC current
+density limit in the top and 0.22 in the partition (``make checks`` on the
+same databases, run record "Routing of voltri_lag, fourth run").
+
+Views
+-----
+
+``make handoff`` writes the views below and fails, naming every view that
+is missing or empty. Its ``README.txt`` lists each file with its source and
+MD5 sum. The standard cells and SRAMs are the kit's own and are not
+copied.
+
+.. list-table:: Hand-off views in build/handoff
+   :header-rows: 1
+
+   * - file
+     - view
+     - corner or mode
+   * - ``voltri_lag/voltri_lag.gds``
+     - layout of the whole block, the four partitions and the member
+       table SRAM merged in, for DRC and LVS
+     - all
+   * - ``voltri_group/voltri_group.gds``
+     - layout of the partition
+     - all
+   * - ``voltri_group/voltri_group.lef``
+     - abstract of the partition, with ``orientation.txt``
+     - all
+   * - ``voltri_group/voltri_group_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of the partition
+     - slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C
+   * - ``voltri_lag/voltri_lag.v``, ``voltri_group/voltri_group.v``
+     - final netlist of each level, as the sign-off runs wrote them
+     - all
+   * - ``voltri_lag/voltri_lag_flat.v``
+     - both levels in one file, as flat timing reads them
+     - all
+   * - ``LEVEL/LEVEL_CORNER.spef``
+     - extracted parasitics of each level, the partition's for every copy
+       (``read_spef -path u_groupN``)
+     - slow with maximum RC, typical, fast with minimum RC
+   * - ``LEVEL/LEVEL_MODE_CORNER.sdc``
+     - constraints as each level's sign-off run resolved them
+     - ``func`` and ``shift`` at each corner
+   * - ``flat/MODE_CORNER/``
+     - worst paths of the flat design in full (``make flat-timing``)
+     - ``func`` and ``shift``, slow and fast
+   * - ``htree.txt``
+     - H-tree report (``make htree-report``)
+     - ``func``, slow and fast
+
+Each SDC names its reference registers by pin, so one copy holds only for
+the netlist that it came with. The reference register differs between
+corners, which is why every corner has its own copy. The top's GDS is
+checked against the partition's GDS when it is copied: it must have
+``voltri_lag`` as its only top cell, place four copies of
+``voltri_group``, and hold every cell of the partition with the same shapes
+on every layer (``scripts/check_gds_merge.py``).
+
+The sign-off run of the top checks DRC and LVS with the partitions and the
+member table SRAM as black boxes, each signed off on its own. The merged GDS
+has not yet been run through DRC and LVS as one chip.
+
+Open items
+----------
+
+The following stand open in signoff/pending, with the figures of the runs
+that found them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
+   * - flat skew on timed paths
+     - -1.095 ns against 0.8 ns, from ``u_group0/u_writer.mem_wr_data[17]``
+       to a cell-buffer SRAM's ``A_CLK``. The partition's tree clocks its
+       SRAMs at 2.77 to 2.85 ns, about 1 ns before its flip-flops (3.58 to
+       3.97 ns). The arrival spread over the 48,176 flip-flops passes at
+       0.576 ns.
+     - flat timing of the fourth top's ECO (runs/flat/eco, func, slow)
+   * - H-tree wire below Metal5
+     - 8 of 28 nets with 2,860 um below Metal5, 1,319 um of it on Metal4 in
+       the east edge leg (``clk_htree_east_middle``)
+     - ``make top-clock-layers`` on the fourth top's ECO
+   * - setup, hold, electrical, antenna, LVS and routing of the top's base
+     - setup -0.180 ns, hold -0.157 ns, 3 slew, 3 capacitance and 1 fanout
+       pin, 1 antenna net, 1 short, 8 routing shorts
+     - sign-off runs of the fourth top's base, all repaired by its ECO,
+       whose run passes
+
+The top's base database is not the one handed off: the views come from
+the ECO databases, whose sign-off runs pass.

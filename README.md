@@ -95,9 +95,11 @@ and Icarus Verilog.
 sign-off command on each, then flat timing (`make flat-timing`), the scan
 shift simulation (`make scan-sim`), the project's own checks (`make
 checks`: utilization, channel widths, hold-buffer area, grid current
-density), the four-state check and `make handoff`, which collects GDS, LEF,
-Liberty, netlists, SPEF and SDC in build/handoff. It takes several hours and
-runs outside CI. Other targets: `make model` runs the Murphi models (Debian
+density), the four-state check, the H-tree report (`make htree-report`,
+runs/htree.txt) and `make handoff`, which collects GDS, LEF, Liberty,
+netlists, SPEF and SDC in build/handoff. The integration note
+("Integration of VOLTRI-LAG") describes them for the chip. It takes several
+hours and runs outside CI. Other targets: `make model` runs the Murphi models (Debian
 package rumur), `make count` counts cells at first synthesis,
 `make group-final` and `make top-final` run one level's flow, `make
 group-eco` and `make top-eco` the ECOs on the routed databases (each after
