@@ -186,9 +186,10 @@ def wire_table(corners, wires, full):
     lines.append(f"  on Metal5 and TopMetal1 {high:.1f}, below {low:.1f} on "
                  f"{sum(1 for length, _ in below if length > 0)} nets, the most on {below[-1][1]} ({below[-1][0]:.1f})")
     if full:
-        lines += ["", "  net" + "".join(f"{layer:>10}" for layer in LAYERS)]
+        width = max(len(net) for net in nets)
+        lines += ["", f"  {'net':<{width}}" + "".join(f"{layer:>10}" for layer in LAYERS)]
         for net in sorted(nets):
-            lines.append(f"  {net}" + "".join(f"{nets[net].get(layer, 0.0):>10.1f}" for layer in LAYERS))
+            lines.append(f"  {net:<{width}}" + "".join(f"{nets[net].get(layer, 0.0):>10.1f}" for layer in LAYERS))
     return lines
 
 
