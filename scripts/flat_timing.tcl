@@ -297,8 +297,9 @@ proc path_records {args} {
 }
 
 # Hold paths from a register of one unit through the pins of a partition to
-# a register of the other, worst first. Each record adds the launch and the
-# capture clock pin, and the last pin that their clock paths share.
+# a register of the other, worst first. Each record adds, as pins, the start
+# and the end, the launch and the capture clock pin, and the last pin that
+# their clock paths share.
 proc spine_paths {group pin_direction from_unit to_unit} {
     set through [get_pins -filter "direction == $pin_direction" $group/*]
     set records {}
@@ -308,18 +309,18 @@ proc spine_paths {group pin_direction from_unit to_unit} {
         if {[unit_of $start] ne $from_unit || [unit_of $end] ne $to_unit} {
             continue
         }
-        set launch [lreverse [lmap pin [[$path_end path] pins] {get_full_name $pin}]]
-        set capture [lreverse [lmap pin [[$path_end target_clk_path] pins] {get_full_name $pin}]]
+        set launch [lreverse [[$path_end path] pins]]
+        set capture [lreverse [[$path_end target_clk_path] pins]]
         set common ""
         foreach launch_pin $launch capture_pin $capture {
-            if {$launch_pin ne $capture_pin} {
+            if {[get_full_name $launch_pin] ne [get_full_name $capture_pin]} {
                 break
             }
-            set common $launch_pin
+            set common $capture_pin
         }
-        set launch_clock [lindex $launch [lsearch -exact $launch [get_full_name $start]]-1]
+        set launch_clock [lindex $launch [lsearch -exact [lmap pin $launch {get_full_name $pin}] [get_full_name $start]]-1]
         lappend records [list [get_property $path_end slack] [get_full_name $start] [get_full_name $end] \
-            $from_unit $to_unit $launch_clock [lindex $capture end] $common]
+            $from_unit $to_unit $start $end $launch_clock [lindex $capture end] $common]
     }
     if {![llength $records]} {
         fail "no hold path from $from_unit to $to_unit through the $pin_direction pins of $group"
@@ -416,11 +417,7 @@ if {![flag FLAT_CLOCK_ONLY]} {
                 set records [spine_paths $group $pin_direction $from_unit $to_unit]
                 lappend spine [lindex $records 0]
                 foreach record [lrange $records 0 2] {
-                    set ends [list [get_pins -quiet [lindex $record 1]] [get_pins -quiet [lindex $record 2]]]
-                    if {[llength [concat {*}$ends]] != 2} {
-                        fail "pins of the spine path [lindex $record 1] -> [lindex $record 2] not found by name"
-                    }
-                    report_checks -path_delay min -from [lindex $ends 0] -to [lindex $ends 1] \
+                    report_checks -path_delay min -from [lindex $record 5] -to [lindex $record 6] \
                         {*}$check_args {*}$detail_args >> $spine_file
                 }
             }

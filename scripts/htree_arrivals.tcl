@@ -16,11 +16,8 @@ proc ns {value} {
     format %.3f $value
 }
 
-# Early, late and middle arrival of a pin's rising edge, or a port's
+# Early, late and middle arrival of a pin's rising edge
 proc edges_of {pin} {
-    if {[llength $pin] != 1} {
-        fail "no single pin to time: $pin"
-    }
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     list $early $late [expr {($early + $late) / 2.0}]
@@ -148,17 +145,13 @@ fact offset [ns $top_mean] [ns $group_mean] [ns $offset]
 foreach group $groups {
     foreach {pin_direction from_unit to_unit} [list input top $group output $group top] {
         foreach record [lrange [spine_paths $group $pin_direction $from_unit $to_unit] 0 4] {
-            lassign $record slack start end - - launch capture common
+            lassign $record slack start end - - - - launch capture common
             set times {}
-            foreach name [list $launch $capture $common] {
-                set pin [get_pins -quiet $name]
-                if {![llength $pin]} {
-                    set pin [get_ports -quiet $name]
-                }
+            foreach pin [list $launch $capture $common] {
                 lappend times {*}[lmap time [lrange [edges_of $pin] 0 1] {ns $time}]
             }
             fact hold $group [expr {$pin_direction eq "input" ? "into" : "out of"}] [ns $slack] $start $end \
-                $launch $capture $common {*}$times
+                {*}[lmap pin [list $launch $capture $common] {get_full_name $pin}] {*}$times
         }
     }
 }
