@@ -366,6 +366,54 @@ run"). The skew on timed paths fails at -1.095 ns into the partition's
 cell-buffer SRAMs, which its tree clocks at 2.77 to 2.85 ns, about 1 ns
 before its flip-flops, so the spread with them is 1.304 ns.
 
+Hand-off reports on a stand-in
+------------------------------
+
+No routed top existed when the path excerpts, the H-tree report and ``make
+handoff`` were written, so they were proven on a stand-in: a top rebuilt on
+these sources up to global routing, with its netlist written by OpenROAD
+and its parasitics estimated from placement at slow and fast, over the
+partition's ECO database and its sign-off extraction. None of its figures
+is a sign-off result, and none is kept here.
+
+``make flat-timing`` ran its four sessions in about 12 to 15 minutes each
+on the shared machine and wrote the full reports and the four excerpts.
+The spine paths took about 70 s of a session and the port groups 55 to
+77 s.
+``make htree-report`` ran end to end on the same inputs, where the H-tree
+nets of the global-routed database were given short wires of their own,
+since it has none. ``make handoff`` collected every view, with a top GDS
+made of the partition's GDS placed four times.
+
+Each check was also run on a bad input, and each failed as it must:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+   * - ``make flat-timing``, excerpt
+     - a session with ``FLAT_CLOCK_ONLY=1``, which writes none
+   * - H-tree facts
+     - a session without the clock measurements, and one asking for spine
+       paths from a unit that has none
+   * - ``htree_wires.tcl``
+     - no database, the partition's database, the placed top (no H-tree
+       buffers), the global-routed top (28 nets not routed)
+   * - ``htree_report.py``
+     - facts cut short, fast facts given as slow, a buffer missing from the
+       database, wire on an unknown layer, no wire facts
+   * - ``check_gds_merge.py``
+     - the partition emptied, a via cell with one more shape, a second top
+       cell, three copies, no ``voltri_group`` in either GDS, no file
+   * - ``make handoff``
+     - missing top GDS, SPEF and SDC, views of a placed partition, a top
+       netlist that defines ``voltri_group`` too, a DEF without the four
+       partitions
+
+The refactored ``check_clock_layers.tcl`` printed the same lines as before
+on the routed partition's clock nets.
+
 Not checked
 -----------
 
