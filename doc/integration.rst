@@ -178,7 +178,7 @@ that run, which stands open (see Open items).
 
 Both resets are asynchronous and active low. Inside, each passes a reset
 synchronizer on ``clk``, so both are asserted and released in step with
-``clk``. The chip may drive each one alone:
+``clk``. The chip may drive each one alone.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -207,7 +207,7 @@ Port budgets
 ------------
 
 The budgets count from the mean clock arrival of the level's registers,
-not from the clock pin: each input and output delay is set against the
+not from the clock pin. Each input and output delay is set against the
 register whose ``clk`` arrival is nearest that mean (``-reference_pin``).
 The chip should therefore budget its side of a path from the same point,
 about 3.8 ns after the ``clk`` pin at slow in the fourth top. Every minimum
