@@ -395,8 +395,9 @@ Each check was also run on a bad input, and each failed as it must:
    * - ``make flat-timing``, excerpt
      - a session with ``FLAT_CLOCK_ONLY=1``, which writes none
    * - H-tree facts
-     - a session without the clock measurements, and one asking for spine
-       paths from a unit that has none
+     - a session without the clock measurements, one asking for spine paths
+       from a unit that has none, and a top netlist whose ``u_group0/clk``
+       hangs on the ``clk`` port with no buffer
    * - ``htree_wires.tcl``
      - no database, the partition's database, the placed top (no H-tree
        buffers), the global-routed top (28 nets not routed)
@@ -407,9 +408,9 @@ Each check was also run on a bad input, and each failed as it must:
      - the partition emptied, a via cell with one more shape, a second top
        cell, three copies, no ``voltri_group`` in either GDS, no file
    * - ``make handoff``
-     - missing top GDS, SPEF and SDC, views of a placed partition, a top
-       netlist that defines ``voltri_group`` too, a DEF without the four
-       partitions
+     - the script without its variables, no top at all, missing top GDS,
+       SPEF and SDC, views of a placed partition, a top netlist that
+       defines ``voltri_group`` too, a DEF without the four partitions
 
 The refactored ``check_clock_layers.tcl`` printed the same lines as before
 on the routed partition's clock nets.
