@@ -137,7 +137,7 @@ H-tree report
 the ``func`` session at slow and at fast with the clock measurements alone
 (``FLAT_CLOCK_ONLY=1``), and ``scripts/htree_arrivals.tcl`` then writes one
 fact a line from what ``check_clock.tcl`` measured. A third session reads the
-top's final database (``HTREE_DB``) with ``scripts/htree_wires.tcl`` for the
+top's final database (``HTREE_DB``) with ``scripts/htree_layout.tcl`` for the
 tree's wire by layer, its buffers and the partitions' orientations, and
 ``scripts/htree_report.py`` writes the report from the three: in full to
 ``build/handoff/htree.txt`` and short to ``runs/htree.txt``.
@@ -398,12 +398,12 @@ Each check was also run on a bad input, and each failed as it must:
      - a session without the clock measurements, one asking for spine paths
        from a unit that has none, and a top netlist whose ``u_group0/clk``
        hangs on the ``clk`` port with no buffer
-   * - ``htree_wires.tcl``
+   * - ``htree_layout.tcl``
      - no database, the partition's database, the placed top (no H-tree
        buffers), the global-routed top (28 nets not routed)
    * - ``htree_report.py``
      - facts cut short, fast facts given as slow, a buffer missing from the
-       database, wire on an unknown layer, no wire facts
+       database, wire on an unknown layer, no layout facts
    * - ``check_gds_merge.py``
      - the partition emptied, a via cell with one more shape, a second top
        cell, three copies, no ``voltri_group`` in either GDS, no file
@@ -412,8 +412,11 @@ Each check was also run on a bad input, and each failed as it must:
        SPEF and SDC, views of a placed partition, a top netlist that
        defines ``voltri_group`` too, a DEF without the four partitions
 
-The refactored ``check_clock_layers.tcl`` printed the same lines as before
-on the routed partition's clock nets.
+``htree_layout.tcl`` measures wire along its centre line. On the first
+5,000 routed nets of the partition it found every net on the same layers
+as the shape sums of ``check_clock_layers.tcl``, and never more, at most
+5% less on layers with over 100 um of wire, which is the shapes' end
+extension.
 
 Not checked
 -----------

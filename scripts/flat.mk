@@ -122,10 +122,10 @@ htree-report:
 		> $(HTREE_WORK)/func_slow.log 2>&1 & \
 	$(call FLAT_STA,func_fast,$(HTREE_WORK)/func_fast,$(HTREE_WORK)/func_fast.txt,$(HTREE_FACTS)/fast.tsv) \
 		> $(HTREE_WORK)/func_fast.log 2>&1 & \
-	HTREE_DB=$(HTREE_DB) HTREE_WIRES=$(HTREE_WORK)/wires.tsv openroad -exit -no_init -no_splash -threads 1 \
-		$(FLAT_ROOT)/scripts/htree_wires.tcl > $(HTREE_WORK)/wires.log 2>&1 & \
+	HTREE_DB=$(HTREE_DB) HTREE_LAYOUT=$(HTREE_WORK)/layout.tsv openroad -exit -no_init -no_splash -threads 1 \
+		$(FLAT_ROOT)/scripts/htree_layout.tcl > $(HTREE_WORK)/layout.log 2>&1 & \
 	wait
 	python3 $(FLAT_ROOT)/scripts/htree_report.py --slow $(HTREE_WORK)/slow.tsv --fast $(HTREE_WORK)/fast.tsv \
-		--wires $(HTREE_WORK)/wires.tsv --full $(HTREE_FULL) --short $(HTREE_SHORT) \
+		--layout $(HTREE_WORK)/layout.tsv --full $(HTREE_FULL) --short $(HTREE_SHORT) \
 		|| { echo "htree-report: see the logs in $(HTREE_WORK)"; exit 1; }
 	cat $(HTREE_SHORT)

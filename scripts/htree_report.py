@@ -6,7 +6,7 @@ import sys
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 CORNERS = ["slow", "fast"]
 GENERATOR = ("Written by make htree-report: scripts/htree_report.py from the facts of "
-             "scripts/htree_arrivals.tcl and scripts/htree_wires.tcl. Do not edit.")
+             "scripts/htree_arrivals.tcl and scripts/htree_layout.tcl. Do not edit.")
 
 
 def read_facts(path):
@@ -54,7 +54,7 @@ def groups_of(corners):
     return sorted(corners["slow"].taps)
 
 
-def header(corners, wires):
+def header(corners, layout):
     slow = corners["slow"].inputs
     lines = ["H-tree of voltri_lag", GENERATOR, "", "Inputs",
              f"  top netlist: {slow['top netlist']}",
@@ -62,7 +62,7 @@ def header(corners, wires):
     for corner in CORNERS:
         for level in ("top", "partition"):
             lines.append(f"  {level} parasitics, {corner}: {corners[corner].inputs[level + ' parasitics']}")
-    lines.append(f"  top database: {dict(of_kind(wires, 'input'))['top database']}")
+    lines.append(f"  top database: {dict(of_kind(layout, 'input'))['top database']}")
     lines += ["",
               "Times are in ns from the clk port at its rising edge, in mode func. An arrival",
               "is the midpoint of the early and the late arrival, so that the 5% derates",
@@ -70,8 +70,8 @@ def header(corners, wires):
     return lines
 
 
-def tap_table(corners, wires):
-    orient = {fact[0]: fact[1] for fact in of_kind(wires, "partition")}
+def tap_table(corners, layout):
+    orient = {fact[0]: fact[1] for fact in of_kind(layout, "partition")}
     lines = ["", "Taps", "  partition  orient   slow: arrival  early   late   fast: arrival  early   late   driver"]
     for group in groups_of(corners):
         cells = [corners[corner].taps[group] for corner in CORNERS]
@@ -166,10 +166,10 @@ def hold_table(corners, full):
     return lines
 
 
-def wire_table(corners, wires, full):
+def wire_table(corners, layout, full):
     lengths = {}
     nets = {}
-    for net, pins, layer, length in of_kind(wires, "wire"):
+    for net, pins, layer, length in of_kind(layout, "wire"):
         lengths[layer] = lengths.get(layer, 0.0) + float(length)
         nets.setdefault(net, {})[layer] = float(length)
     unknown = sorted(set(lengths) - set(LAYERS))
@@ -193,8 +193,8 @@ def wire_table(corners, wires, full):
     return lines
 
 
-def buffer_table(corners, wires, full):
-    placed = {fact[0]: fact[1:] for fact in of_kind(wires, "buffer")}
+def buffer_table(corners, layout, full):
+    placed = {fact[0]: fact[1:] for fact in of_kind(layout, "buffer")}
     timed = corners["slow"].buffers
     missing = sorted(set(placed) ^ set(timed))
     if missing:
@@ -215,15 +215,15 @@ def buffer_table(corners, wires, full):
     return lines
 
 
-def report(corners, wires, full):
-    lines = header(corners, wires)
-    lines += tap_table(corners, wires)
+def report(corners, layout, full):
+    lines = header(corners, layout)
+    lines += tap_table(corners, layout)
     lines += insertion_table(corners, full)
     lines += top_table(corners)
     lines += skew_lines(corners)
     lines += hold_table(corners, full)
-    lines += wire_table(corners, wires, full)
-    lines += buffer_table(corners, wires, full)
+    lines += wire_table(corners, layout, full)
+    lines += buffer_table(corners, layout, full)
     return "\n".join(lines) + "\n"
 
 
@@ -231,15 +231,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--slow", required=True)
     parser.add_argument("--fast", required=True)
-    parser.add_argument("--wires", required=True)
+    parser.add_argument("--layout", required=True)
     parser.add_argument("--full", required=True)
     parser.add_argument("--short", required=True)
     arguments = parser.parse_args()
     corners = {corner: Corner(read_facts(getattr(arguments, corner)), corner) for corner in CORNERS}
-    wires = read_facts(arguments.wires)
+    layout = read_facts(arguments.layout)
     for path, full in ((arguments.full, True), (arguments.short, False)):
         with open(path, "w") as output:
-            output.write(report(corners, wires, full))
+            output.write(report(corners, layout, full))
 
 
 if __name__ == "__main__":

@@ -3,12 +3,17 @@
 # clock port's net and every net that an htree_* buffer drives; CHECK_NETS
 # adds others by name. Wire below Metal5 may only reach a pin: at most
 # CHECK_STUB um of it for each pin of the net.
-source [file join [file dirname [info script]] htree_nets.tcl]
 read_db $::env(RESULTS_DIR)/$::env(CHECK_STAGE).odb
 set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set stub [expr {[info exists ::env(CHECK_STUB)] ? $::env(CHECK_STUB) : 20.0}]
 
-set nets [htree_nets $block]
+set nets [list [[$block findBTerm clk] getNet]]
+foreach inst [$block getInsts] {
+  if {[string match htree_* [$inst getName]]} {
+    lappend nets [[$inst findITerm X] getNet]
+  }
+}
 if {[info exists ::env(CHECK_NETS)]} {
   foreach name $::env(CHECK_NETS) {
     lappend nets [$block findNet $name]
@@ -19,18 +24,31 @@ set failures 0
 set total_high 0.0
 set total_low 0.0
 foreach net $nets {
-  if {[$net getWire] eq "NULL"} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
     puts "FAIL: [$net getName] is not routed"
     incr failures
     continue
   }
   set high 0.0
   set low 0.0
-  dict for {layer length} [wire_by_layer $net] {
-    if {$layer in {Metal5 TopMetal1}} {
-      set high [expr {$high + $length}]
-    } else {
-      set low [expr {$low + $length}]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set layer [$path_shape cget -layer]
+      if {[$shape isVia] || $layer eq "NULL"} {
+        continue
+      }
+      set length [expr {max([$shape getDX], [$shape getDY]) / $dbu}]
+      if {[$layer getName] in {Metal5 TopMetal1}} {
+        set high [expr {$high + $length}]
+      } else {
+        set low [expr {$low + $length}]
+      }
     }
   }
   set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]

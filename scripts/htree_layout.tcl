@@ -1,11 +1,8 @@
 # Wires and buffers of the H-tree in the top's final database, one line a
 # fact, for make htree-report (openroad)
 
-set script_dir [file dirname [file normalize [info script]]]
-source [file join [file dirname $script_dir] flow voltri_lag htree_nets.tcl]
-
 set database $::env(HTREE_DB)
-set output $::env(HTREE_WIRES)
+set output $::env(HTREE_LAYOUT)
 file delete $output
 if {![file exists $database]} {
     puts "FAIL: no top database $database"
@@ -29,7 +26,7 @@ proc location {inst} {
     format "%.2f\t%.2f" [expr {$x / $::dbu}] [expr {$y / $::dbu}]
 }
 
-set root [file dirname $script_dir]
+set root [file dirname [file dirname [file normalize [info script]]]]
 set name [expr {[string first $root/ $database] == 0 ? [string range $database [string length $root/] end] : $database}]
 fact input "top database" "$name (md5 [string range [lindex [exec md5sum $database] 0] 0 11])"
 
@@ -46,32 +43,63 @@ foreach name [lsort [dict keys $partitions]] {
 }
 
 # Buffers, the roots of the top's trees and the delays ahead of them
-set buffers 0
+# The H-tree's nets are the clock port's and those that its buffers drive.
+set nets [list [[$block findBTerm clk] getNet]]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match htree_* $name]} {
+        lappend nets [[$inst findITerm X] getNet]
         fact buffer $name [[$inst getMaster] getName] [location $inst]
-        incr buffers
     } elseif {[string match clock_root_* $name] || [regexp {^clk_\w+_delay\d+$} $name]} {
         fact buffer $name [[$inst getMaster] getName] [location $inst]
     }
 }
-if {!$buffers} {
+if {[llength $nets] == 1} {
     puts "FAIL: no htree_* buffer in $database"
     exit 1
 }
 
-# Wire of each net by layer
+# Wire by layer
+# Lengths are taken along the wire's centre line, from point to point of
+# each path, so they read a little under the shapes' extent that
+# check_clock_layers.tcl sums. Patches and vias add none.
+proc wire_by_layer {net} {
+    set lengths [dict create]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set starts [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+        $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]
+    set vias [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]
+    set points [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]
+    set layer ""
+    set last ""
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in $starts} {
+            set layer [[$decoder getLayer] getName]
+            set last ""
+        } elseif {$opcode in $vias} {
+            set layer [[$decoder getLayer] getName]
+        } elseif {$opcode in $points} {
+            set point [$decoder getPoint]
+            if {$last ne ""} {
+                dict incr lengths $layer [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+            }
+            set last $point
+        }
+    }
+    return $lengths
+}
+
 set unrouted {}
-foreach net [htree_nets $block] {
-    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+foreach net $nets {
     if {[$net getWire] eq "NULL"} {
         lappend unrouted [$net getName]
         continue
     }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
     set lengths [wire_by_layer $net]
     foreach layer [lsort [dict keys $lengths]] {
-        fact wire [$net getName] $pins $layer [format %.1f [dict get $lengths $layer]]
+        fact wire [$net getName] $pins $layer [format %.1f [expr {[dict get $lengths $layer] / $dbu}]]
     }
 }
 if {[llength $unrouted]} {
@@ -82,4 +110,4 @@ if {[llength $unrouted]} {
 fact end
 close $channel
 file rename -force $output.new $output
-puts "htree_wires: $buffers H-tree buffers, facts in $output"
+puts "htree_layout: [expr {[llength $nets] - 1}] H-tree buffers, facts in $output"
