@@ -97,13 +97,13 @@ shift simulation (`make scan-sim`), the project's own checks (`make
 checks`: utilization, channel widths, hold-buffer area, grid current
 density), the four-state check, the H-tree report (`make htree-report`,
 runs/htree.txt) and `make handoff`, which collects GDS, LEF, Liberty,
-netlists, SPEF and SDC in build/handoff. The integration note
-("Integration of VOLTRI-LAG") describes them for the chip. It takes
-several hours and runs outside CI. Other targets: `make model` runs the
-Murphi models (Debian package rumur), `make count` counts cells at first
-synthesis, `make group-final` and `make top-final` run one level's flow,
-`make group-eco` and `make top-eco` the ECOs on the routed databases (each
-after its level's sign-off run, whose extraction it reads), and `make
+netlists, SPEF and SDC in build/handoff for the chip, as the integration
+note ("Integration of VOLTRI-LAG") describes. It takes several hours and
+runs outside CI. Other targets: `make model` runs the Murphi models (Debian
+package rumur), `make count` counts cells at first synthesis,
+`make group-final` and `make top-final` run one level's flow, `make
+group-eco` and `make top-eco` the ECOs on the routed databases (each after
+its level's sign-off run, whose extraction it reads), and `make
 group-abstract` writes the partition's views, one corner a session.
 
 Every `make` first sets each tracked file's date to that of the commit
