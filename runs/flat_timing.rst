@@ -106,6 +106,55 @@ start of their MD5 sum.
 A path crosses the boundary when it passes a pin of a partition instance,
 so both directions count, top to partition and partition to top.
 
+For the hand-off each session also writes the worst paths in full to
+``FLAT_HANDOFF/MODE_CORNER/`` (``build/handoff/flat`` by default), and an
+excerpt of them beside its summary (``MODE_CORNER_paths.txt``), which
+``make flat-timing`` requires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``setup.rpt``, ``hold.rpt``
+     - the worst 50 endpoints of each path group, clock paths expanded
+   * - ``setup_boundary.rpt``, ``hold_boundary.rpt``
+     - the worst 20 paths of each group through a partition pin
+   * - ``hold_spine.rpt``
+     - for each partition and direction, the three worst hold paths between
+       a register of the top and one of the partition's port registers
+   * - ``MODE_CORNER_paths.txt``
+     - one line for each of the ten worst endpoints, the ten worst through
+       a partition pin, the worst spine path of each partition and
+       direction, and the worst setup and hold slack through every port
+       group of both levels (the four copies of a partition pin together,
+       the top's ports with their group number as ``ag*`` and ``up*``)
+
+H-tree report
+-------------
+
+``make htree-report`` reports the tree of ``clk`` on the same inputs. It runs
+the ``func`` session at slow and at fast with the clock measurements alone
+(``FLAT_CLOCK_ONLY=1``), and ``scripts/htree_arrivals.tcl`` then writes one
+fact a line from what ``check_clock.tcl`` measured. A third session reads the
+top's final database (``HTREE_DB``) with ``scripts/htree_layout.tcl`` for the
+tree's wire by layer, its buffers and the partitions' orientations, and
+``scripts/htree_report.py`` writes the report from the three: in full to
+``build/handoff/htree.txt`` and short to ``runs/htree.txt``.
+
+It gives each tap's arrival and the spread of the four, each partition's
+insertion from its tap to its first and last flip-flop and to its SRAM
+clock pins, the top's registers by the root of their tree, the flat skew
+figures of ``clock.rpt`` at both corners, and the hold paths between the
+spine and the partitions' port registers. For each such path the report
+gives the clock delay from the last pin that launch and capture share to
+each clock pin, and the OCV there, which is half the difference of late and
+early arrival at each clock pin less that at the common pin. The clock
+checks' verdicts stay with ``make flat-timing``, so the report target reads
+the sessions' facts and not their exit codes. It fails when a session left
+no facts, when an H-tree net of the database is not routed, or when the
+database and the netlist disagree on the tree's buffers.
+
 Clock measurements
 ------------------
 
@@ -316,6 +365,58 @@ receive-side port registers of partition 1 came in 1.1 ns late (insertion
 run"). The skew on timed paths fails at -1.095 ns into the partition's
 cell-buffer SRAMs, which its tree clocks at 2.77 to 2.85 ns, about 1 ns
 before its flip-flops, so the spread with them is 1.304 ns.
+
+Hand-off reports on a stand-in
+------------------------------
+
+No routed top existed when the path excerpts, the H-tree report and ``make
+handoff`` were written, so they were proven on a stand-in: a top rebuilt on
+these sources up to global routing, with its netlist written by OpenROAD
+and its parasitics estimated from placement at slow and fast, over the
+partition's ECO database and its sign-off extraction. None of its figures
+is a sign-off result, and none is kept here.
+
+``make flat-timing`` ran its four sessions in about 12 to 15 minutes each
+on the shared machine and wrote the full reports and the four excerpts.
+The spine paths took about 70 s of a session and the port groups 55 to
+77 s.
+``make htree-report`` ran end to end on the same inputs, where the H-tree
+nets of the global-routed database were given short wires of their own,
+since it has none. ``make handoff`` collected every view, with a top GDS
+made of the partition's GDS placed four times.
+
+Each check was also run on a bad input, and each failed as it must:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+   * - ``make flat-timing``, excerpt
+     - a session with ``FLAT_CLOCK_ONLY=1``, which writes none
+   * - H-tree facts
+     - a session without the clock measurements, one asking for spine paths
+       from a unit that has none, and a top netlist whose ``u_group0/clk``
+       hangs on the ``clk`` port with no buffer
+   * - ``htree_layout.tcl``
+     - no database, the partition's database, the placed top (no H-tree
+       buffers), the global-routed top (28 nets not routed)
+   * - ``htree_report.py``
+     - facts cut short, fast facts given as slow, a buffer missing from the
+       database, wire on an unknown layer, no layout facts
+   * - ``check_gds_merge.py``
+     - the partition emptied, a via cell with one more shape, a second top
+       cell, three copies, no ``voltri_group`` in either GDS, no file
+   * - ``make handoff``
+     - the script without its variables, no top at all, missing top GDS,
+       SPEF and SDC, views of a placed partition, a top netlist that
+       defines ``voltri_group`` too, a DEF without the four partitions
+
+``htree_layout.tcl`` measures wire along its centre line. On the first
+5,000 routed nets of the partition it found every net on the same layers
+as the shape sums of ``check_clock_layers.tcl``, and never more, at most
+5% less on layers with over 100 um of wire, which is the shapes' end
+extension.
 
 Not checked
 -----------

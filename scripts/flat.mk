@@ -21,6 +21,10 @@ FLAT_WORK ?= $(FLAT_ROOT)/build/flat
 FLAT_REPORTS ?= $(FLAT_WORK)/reports
 FLAT_SUMMARIES ?= $(FLAT_ROOT)/runs/flat/eco
 
+# The worst paths of each session in full go to the hand-off folder, and
+# an excerpt of them beside the summary (MODE_CORNER_paths.txt)
+FLAT_HANDOFF ?= $(FLAT_ROOT)/build/handoff/flat
+
 # FLAT_NO_SPEF=1 times without parasitics, for development before routing.
 # Such a run is no sign-off figure.
 FLAT_NO_SPEF ?= 0
@@ -59,13 +63,14 @@ flat-timing:
 		fi; \
 		grep -E '^(setup|hold): |^(pass|FAIL): |^annotation: ' $$summary | sed "s/^/$$session: /"; \
 		grep -q '^result: pass$$' $$summary || { grep '^result: ' $$summary | sed "s/^/$$session: /"; failed=1; }; \
+		test -s $(FLAT_SUMMARIES)/$${session}_paths.txt || { echo "$$session: FAIL, no path excerpt"; failed=1; }; \
 	done; \
 	exit $$failed
 
 flat-session-%:
 	mkdir -p $(FLAT_REPORTS)/$*
-	$(call FLAT_STA,$*,$(FLAT_REPORTS)/$*,$(FLAT_SUMMARIES)/$*.txt,FLAT_CLOCK_CHECK=$(if $(filter func_slow,$*),1,0)) \
-		> $(FLAT_REPORTS)/$*.log 2>&1
+	$(call FLAT_STA,$*,$(FLAT_REPORTS)/$*,$(FLAT_SUMMARIES)/$*.txt,FLAT_CLOCK_CHECK=$(if $(filter func_slow,$*),1,0) \
+		FLAT_PATHS=$(FLAT_HANDOFF)/$* FLAT_EXCERPT=$(FLAT_SUMMARIES)/$*_paths.txt) > $(FLAT_REPORTS)/$*.log 2>&1
 
 # Fault cases of the clock checks, in func at the slow corner. Each must
 # fail: every check against limits below any real tree, and the tap check
@@ -96,3 +101,31 @@ flat-clock-fault:
 	fi; \
 	grep -h '^FAIL: ' $(FLAT_FAULT)/tight.txt $(FLAT_FAULT)/slow_tap.txt 2>/dev/null; \
 	exit $$failed
+
+# H-tree report
+# The flat sessions in func at slow and at fast give the arrivals, with the
+# clock measurements, whose verdicts belong to make flat-timing, so their
+# exit codes are not read here. A session on the top's final database gives
+# the wires and buffers. The report fails when any of the three left no
+# facts.
+HTREE_DB ?= $(FLAT_ROOT)/build/flow-top/results/ihp-sg13g2/voltri_lag/eco/6_final.odb
+HTREE_WORK ?= $(FLAT_WORK)/htree
+HTREE_FULL ?= $(FLAT_ROOT)/build/handoff/htree.txt
+HTREE_SHORT ?= $(FLAT_ROOT)/runs/htree.txt
+HTREE_FACTS = FLAT_CLOCK_ONLY=1 FLAT_CLOCK_CHECK=1 FLAT_HTREE=$(HTREE_WORK)
+
+.PHONY: htree-report
+htree-report:
+	mkdir -p $(HTREE_WORK) $(dir $(HTREE_FULL)) $(dir $(HTREE_SHORT))
+	rm -f $(HTREE_WORK)/*.tsv
+	$(call FLAT_STA,func_slow,$(HTREE_WORK)/func_slow,$(HTREE_WORK)/func_slow.txt,$(HTREE_FACTS)/slow.tsv) \
+		> $(HTREE_WORK)/func_slow.log 2>&1 & \
+	$(call FLAT_STA,func_fast,$(HTREE_WORK)/func_fast,$(HTREE_WORK)/func_fast.txt,$(HTREE_FACTS)/fast.tsv) \
+		> $(HTREE_WORK)/func_fast.log 2>&1 & \
+	HTREE_DB=$(HTREE_DB) HTREE_LAYOUT=$(HTREE_WORK)/layout.tsv openroad -exit -no_init -no_splash -threads 1 \
+		$(FLAT_ROOT)/scripts/htree_layout.tcl > $(HTREE_WORK)/layout.log 2>&1 & \
+	wait
+	python3 $(FLAT_ROOT)/scripts/htree_report.py --slow $(HTREE_WORK)/slow.tsv --fast $(HTREE_WORK)/fast.tsv \
+		--layout $(HTREE_WORK)/layout.tsv --full $(HTREE_FULL) --short $(HTREE_SHORT) \
+		|| { echo "htree-report: see the logs in $(HTREE_WORK)"; exit 1; }
+	cat $(HTREE_SHORT)
