@@ -50,6 +50,8 @@ step group-eco make group-eco
 step group-eco-extraction signoff run signoff/voltri_group_eco.toml --only parasitics
 in_background group-eco-signoff signoff run signoff/voltri_group_eco.toml -j 3 --out build/signoff/voltri_group_eco_whole
 in_background scan-sim-group make scan-sim-group
+step group-sram-clock-slow make group-sram-clock SRAM_CORNER=slow
+step group-sram-clock-fast make group-sram-clock SRAM_CORNER=fast
 
 # Top, with the partition's views from its ECO database and its registers'
 # latency from that run's extraction. Each top stage restarts from the one
@@ -65,6 +67,8 @@ step top-eco make top-eco
 step top-eco-extraction signoff run signoff/voltri_lag_eco.toml --only parasitics
 in_background top-eco-signoff signoff run signoff/voltri_lag_eco.toml -j 8 --out build/signoff/voltri_lag_eco_whole
 in_background scan-sim-top make scan-sim-top
+step top-sram-clock-slow make top-sram-clock SRAM_CORNER=slow
+step top-sram-clock-fast make top-sram-clock SRAM_CORNER=fast
 
 # Own checks; the current density check follows the whole ECO runs below
 step flat-timing make flat-timing
