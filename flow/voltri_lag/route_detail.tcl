@@ -11,3 +11,22 @@ source [file join [file dirname [info script]] strap_columns.tcl]
 set_routing_layers -clock Metal5-TopMetal1
 
 source [file join [file dirname [info script]] supplies.tcl]
+
+# Global routes
+# The flow checks that global routing left routes in the database, and its
+# check fails on any net without a guide, the drawn H-tree nets too, which
+# carry fixed wires instead. It is replaced by one that takes a net with a
+# wire as routed.
+if {[info commands ::grt::have_guides_or_nothing] eq ""} {
+  rename ::grt::have_routes ::grt::have_guides_or_nothing
+  proc ::grt::have_routes {} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getTermCount] > 1 && ![llength [$net getGuides]] &&
+          [$net getWire] eq "NULL"} {
+        puts "route_detail: [$net getName] has neither a guide nor a wire"
+        return 0
+      }
+    }
+    return 1
+  }
+}
