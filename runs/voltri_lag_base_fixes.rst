@@ -1,0 +1,124 @@
+Base flow of voltri_lag, misses fixed at their causes
+=====================================================
+
+The fourth routed top passed sign-off only after its ECO. Its base left
+hold misses between ``clk`` and ``axil_clk``, shorts of a feedthrough net
+against a partition, an antenna, slew, capacitance and fanout misses at the
+member table SRAM, and the egress setup miss (run record "Routing of
+voltri_lag, fourth run", signoff/pending). This run changes the base flow
+at each cause and takes the top through placement, the tree and global
+routing, with the drawn H-tree (run record "Drawn H-tree of voltri_lag").
+
+The partition's views in this run are those of a partition build with the
+earlier SRAM clock taps (run record "SRAM clocks of voltri_group"), so the
+top's figures here are estimates for the flow's changes, not for the
+released design. The partition's final views come from its rebuild, and
+the top is built on them by the next ``make signoff``.
+
+Changes
+-------
+
+* Hold between ``clk`` and ``axil_clk``. With both corners loaded, OpenSTA
+  gives the generated ``axil_clk`` the slow corner's latency up to its gate
+  at the fast corner as well, so the tree stage's hold repair leaves these
+  crossings out, and the fourth base missed hold by -0.157 ns at 76
+  endpoints (``u_axil`` to ``u_regs`` scan inputs). ``make top-cts`` now
+  follows the tree with four sessions of ``eco_hold.tcl``, one for each
+  corner and mode, each with one corner loaded and the sign-off SDC, as
+  sign-off times them. Both the script and the session list are settings of
+  the tree stage, so a change of either builds the tree again.
+* Table SRAM read data. A capture flip-flop 160 um from its pin loaded
+  ``B_DOUT[13]`` with 76 fF against the pin's 64 fF. The 16 capture
+  flip-flops are now fixed in the rows at their DOUT pins from the tapcell
+  step until global placement ends (``capture.tcl``). Fixed before the rows
+  are cut, they kept two rows whole under the table and the partitions, so
+  they are placed after the cut.
+* Table SRAM clock. Each clock pin had a leaf buffer of its own, and the two
+  took the net above to a fanout of 9 against 8. Both pins now share one
+  leaf, on the net above a register leaf that has room.
+* Slew and capacitance. Repair now aims 20% inside the limits, as in the
+  partition, against the fourth base's 0.665 ns at the table's ``A_ADDR[7]``
+  (limit 0.595 ns) and 330 fF at an input buffer (limit 300 fF).
+* Feedthroughs. ``feed_5_far_net``, a scan net to a receive register north
+  of partition 2's receive pins, went through the middle channel and up the
+  east channel past those pins' wires, and the router left 8 shorts against
+  the partition. Each feedthrough now goes through the channel nearest its
+  far pins (the south, middle or north channel).
+
+Results
+-------
+
+Placement (``make top-place``) passed every floorplan and scan check, with
+the capture flip-flops at their pins::
+
+    capture: 16 flops placed at the pins of u_table/u_sram/u_sram
+    guides: released 16 capture flops
+
+The tree stage put the table SRAM's clock 0.11 ns ahead of its capture
+flip-flops, on one leaf buffer::
+
+    clock_post: 2 clock pins of u_table/u_sram/u_sram on a leaf buffer of their own, fed from clknet_3_6_1_clk_port1
+    clock_post: table SRAM clock at 3.754 ns, its 16 capture flops at 3.868 ns (slow)
+
+The four hold sessions on placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - hold WNS before (ns)
+     - after (ns)
+     - cells added or resized
+   * - fast, func
+     - -0.261
+     - +0.050
+     - 335
+   * - fast, shift
+     - -0.139
+     - +0.050
+     - 84
+   * - slow, func
+     - +0.025
+     - +0.071
+     - 5
+   * - slow, shift
+     - +0.071
+     - +0.071
+     - 0
+
+Global routing led 23 nets around the partitions, 11 of them through the
+south or north channel, and ended with 2,324 overflowing tiles (4,067 on the
+fourth top, 1,487 of them now on TopMetal1). Its timing estimate: setup
+WNS -0.26 ns (TNS -2.67 ns), hold WNS +0.04 ns.
+
+Egress setup
+------------
+
+The worst path class is unchanged: at placement, ideal clocks,
+``gen_member[3].u_egress/order_read_ptr[2]`` to ``tx_data[1]`` at
+-0.599 ns (-0.596 ns on the fourth top). Each member's FIFO holds one slot
+for each partition, and the placer pulls each slot toward its partition's
+port stage, so a member's slots spread over 2 mm of the arm. The egress
+stage picks a slot by its order FIFO, and the word that leaves the slot
+ends the frame and moves the order FIFO on, so this loop crosses that
+spread. One attempt gave each member's FIFO and egress stage a band across
+the arm, two above the center and two below, each at the guide density of
+0.55. At global placement the egress paths left the worst list, but the
+credit decoder and the port stages, pushed out of the bands, fell to
+-20.6 ns (``u_credit/match_q[7]`` to ``multi_match_event``) and -5.3 ns.
+That floorplan also had the two uncut rows above, so the attempt is not
+conclusive, and it was dropped. The miss stays open in signoff/pending.
+
+Not run
+-------
+
+The top was not routed to the end in this run's time before the record
+was written, and its sign-off, ECO and flat timing were not run. The
+antenna on ``cfg_ready[1]`` (ratio 806 on Metal4 in the fourth base) was
+not examined: the flow places a diode beside every gate that a partition
+output drives, and why that diode did not protect this scan input is not
+known. The core tree's registers arrive 0.28 ns after the partitions'
+(3.847 ns against 3.566 ns at slow, tree stage). The drawn tree's own wire
+values put the taps at 1.59 ns there (2.28 ns on the earlier one-layer
+estimate, 1.75 to 1.79 ns on the fourth top's extraction), and the core
+root has no delay cell left to remove.
