@@ -10,19 +10,18 @@ source [file join [file dirname [info script]] .. common cut_rows.tcl]
 # are cut, which left the rows of two fixed flops whole under the table
 # and the partitions.
 source [file join [file dirname [info script]] .. common capture.tcl]
-set block [ord::get_db_block]
-set table {}
-foreach inst [$block getInsts] {
-  if {[string match RM_IHPSG13_2P_256x16* [[$inst getMaster] getName]]} {
-    lappend table $inst
+set tables 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match RM_IHPSG13_2P_256x16* [[$inst getMaster] getName]]} {
+    continue
   }
+  set count [place_capture_flops_east $inst $::env(TOP_MACRO_HALO)]
+  if {$count != 16} {
+    error "capture: expected 16 capture flops at the table's DOUT pins, found $count"
+  }
+  puts "capture: $count flops placed at the pins of [$inst getName]"
+  incr tables
 }
-if {[llength $table] != 1} {
-  error "capture: expected one member-table SRAM, found [llength $table]"
+if {$tables != 1} {
+  error "capture: expected one member-table SRAM, found $tables"
 }
-set table [lindex $table 0]
-set count [place_capture_flops_east $table $::env(TOP_MACRO_HALO)]
-if {$count != 16} {
-  error "capture: expected 16 capture flops at the table's DOUT pins, found $count"
-}
-puts "capture: $count flops placed at the pins of [$table getName]"
