@@ -243,3 +243,47 @@ count of violations left; the kit's DRC deck is in the sign-off run.
      - 0
      - 950,127 um2 of cells
      - make signoff
+   * - group 5
+     - voltri_group
+     - 5d366e2
+     - GDS, SRAMs clocked with their capture flops; whole sign-off run started, its timing, electrical, LVS and antenna checks pass
+     - +0.225 (sign-off)
+     - 0
+     - +0.008 (sign-off, fast)
+     - not read
+     - 0
+     - 391 hold buffers at the tree, 121 at global routing
+     - SRAM clocks of voltri_group
+   * - group eco 5
+     - voltri_group
+     - 5d366e2
+     - GDS, 2 drivers resized, 53 hold buffers on the extraction; slack, electrical and frozen pass
+     - +0.225 (sign-off)
+     - 0
+     - +0.045 (sign-off, fast)
+     - 
+     - 0
+     - not read
+     - SRAM clocks of voltri_group
+   * - top member bands
+     - voltri_lag
+     - 5d366e2
+     - global placement, dropped
+     - -20.64 (ideal clocks)
+     - -491.14
+     - -0.26
+     - not run
+     - not run
+     - not read
+     - Base flow of voltri_lag, misses fixed at their causes
+   * - top 5
+     - voltri_lag
+     - 5d366e2
+     - global route, stand-in partition views, drawn H-tree
+     - -0.26 (estimate)
+     - -2.67
+     - +0.04 (estimate)
+     - 2,324 tiles
+     - not run
+     - not read
+     - Base flow of voltri_lag, misses fixed at their causes

@@ -112,5 +112,33 @@ figures were -0.41 to -0.75 ns in and +0.16 to +0.55 ns out on the tapped
 build, and about -1 ns in on the build before it. Routing put each SRAM
 about 0.1 to 0.16 ns after its capture flip-flops at slow, where the chain
 was sized on placement estimates to within a few picoseconds. The read path
-keeps +0.225 ns at slow. Flat timing with a top built on these views has
-not run yet, so the flat skew figure stays open in signoff/pending.
+keeps +0.225 ns at slow.
+
+The base's sign-off timing (``signoff run signoff/voltri_group.toml -j 3
+--out build/signoff/voltri_group_whole``, a whole run still going when this
+was written) passed slack (42 of 42), electrical (19 of 19), LVS, antennas
+and placement, at setup +0.225 ns (func, slow) and hold +0.008 ns (fast).
+``make group-eco`` then resized two SRAM input drivers and added 53 hold
+buffers on that extraction, and its routing left no violation or antenna.
+On the ECO database (``signoff run signoff/voltri_group_eco.toml --only
+parasitics,slack,electrical,frozen``)::
+
+    PASS  frozen       7 of 7 items passed, 271 s
+    PASS  electrical   19 of 19 items passed, 650 s
+    PASS  parasitics   3 of 3 items passed, 650 s
+    PASS  slack        42 of 42 items passed, 652 s
+    figures: period_ns=8 setup_slack_ns=0.22534 hold_slack_ns=0.044648
+
+``make group-sram-clock`` on the ECO database gives the same picture as the
+base: skew into the SRAMs -0.024 to +0.040 ns and out of them -0.104 to
+-0.162 ns at slow, read path +0.225 ns, and SRAM input hold +0.059 ns or
+more at fast. ``make group-abstract GROUP_ABSTRACT_STAGE=6_final`` wrote
+the views from this database. The ECO's whole sign-off run was started and
+had not ended when this was written. Flat timing with a top built on these
+views has not run yet, so the flat skew figure stays open in
+signoff/pending.
+
+The partition's results up to placement were copied from the earlier build,
+whose scripts up to placement are the same, and the stage stamps were
+written for this build folder with ``make adopt-stamps`` after the stamps
+came in.
