@@ -109,11 +109,30 @@ credit decoder and the port stages, pushed out of the bands, fell to
 That floorplan also had the two uncut rows above, so the attempt is not
 conclusive, and it was dropped. The miss stays open in signoff/pending.
 
+Detailed routing
+----------------
+
+Detailed routing of this top ran 26 iterations and was stopped with the
+session. It did not converge: 310 violations after the fourth iteration and
+243 after the 25th, 231 of them shorts (145 on TopMetal1, 39 on Metal5, 29
+on Metal4), nearly all between access group 1's receive nets
+(``ag1_rx_data[14]``, ``ag1_rx_last[3]``, ``ag1_rx_data[18]``,
+``ag1_rx_ready[2]``) and partition 1's obstruction, at x 58 to 67 um and y
+about 1,231 um, next to that partition's receive pins::
+
+    bbox = (58.4150, 1231.7600) - (67.0300, 1231.9600) on Layer Metal5
+
+No H-tree net is among them. The fourth top had left 8 shorts of one net.
+The cause is not known yet. The west edge leg of the drawn tree ends at the
+height of the south taps (y 1,302.84 um), where partition 1's receive pins
+and the edge root's tree stand in the same 30 um channel, so that corner is
+the first place to look.
+
 Not run
 -------
 
-The top was not routed to the end in this run's time before the record
-was written, and its sign-off, ECO and flat timing were not run. The
+The top was not routed to the end, and its sign-off, ECO and flat timing
+were not run. The
 antenna on ``cfg_ready[1]`` (ratio 806 on Metal4 in the fourth base) was
 not examined: the flow places a diode beside every gate that a partition
 output drives, and why that diode did not protect this scan input is not
