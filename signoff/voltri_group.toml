@@ -27,17 +27,8 @@ driver = "sg13g2_buf_8"
 
 [[timing.port]]
 name = "*"
-modes = ["func"]
 input_pct = [0.0, 55.0]
 output_pct = [0.0, 55.0]
-driver = "sg13g2_buf_2"
-load_ff = 15
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
 driver = "sg13g2_buf_2"
 load_ff = 15
 
