@@ -1,5 +1,6 @@
 # Rows, then the table's capture flops
 source [file join [file dirname [info script]] .. common cut_rows.tcl]
+source [file join [file dirname [info script]] edge_rows.tcl]
 
 # Table capture flops
 # The SRAM's read data comes 5.1 ns after its clock at slow, and its DOUT

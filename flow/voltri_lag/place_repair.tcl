@@ -1,3 +1,24 @@
+# Receive ports without port buffers
+# Each receive port has its port stage flip-flop in the outer channel beside
+# it, so a port buffer only adds a cell to a channel that the flip-flops and
+# their hold delays already fill.
+set block [ord::get_db_block]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  if {![string match ag*_rx_* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[regexp {^(input|output)\d+$} [[$iterm getInst] getName]]} {
+      lappend port_buffers [[$iterm getInst] getName]
+    }
+  }
+}
+if {[llength $port_buffers] != 192} {
+  error "place_repair: expected 192 receive port buffers, found [llength $port_buffers]"
+}
+remove_buffers {*}[get_cells $port_buffers]
+
 # Input buffers at the north and south pins
 # The port buffers are placed beside their loads, so the uplink inputs
 # crossed up to 1.7 mm of the arm on the net that the external sg13g2_buf_2
@@ -6,7 +27,6 @@
 # row at its pin, so the buffer drives the long wire and the repair below
 # can buffer it. The resets keep theirs, which their synchronizers' trees
 # start from.
-set block [ord::get_db_block]
 set die [$block getDieArea]
 set moved_inputs 0
 foreach bterm [$block getBTerms] {
