@@ -25,7 +25,11 @@ the frame to its queue (port and class) or returns its cells.
 The scheduler of each partition picks one eligible queue by weighted round
 robin and sends a request with the head frame's bucket, cells and words to
 the top. The frame arbiter looks the bucket up in the member table and grants
-a member or refuses, within a bounded time. A granted frame goes to the
+a member or refuses, within a bounded time. It refuses a partition that
+already has three frames in flight on the bucket's member. Three frames
+cover the loop of about 23 cycles from a completion through the partition's
+next request to that frame's first word at the member, so one partition
+alone keeps a member busy with 60-byte frames. A granted frame goes to the
 partition's egress lane for that member. The lane reads it from the cell
 buffer and sends it to its slot in the member FIFO, one word per cycle while
 it has word credit. The member egress reads the four slots in the member's
@@ -232,7 +236,11 @@ orientation of the partition sees the same branch. The top's registers hang
 from the branch ends and the center through delays sized so that they
 arrive within 0.1 ns of the partitions' mean register arrival. A shallow
 local tree would clock the top 0.6 to 0.9 ns early, which breaks the 0.8 ns
-skew limit and hold at the partition inputs.
+skew limit and hold at the partition inputs. The core's tree is the
+exception, because it reaches both ends of the arm, 2.5 mm each way. Its
+root takes the trunk's end, ahead of the center buffer, and its tree has a
+buffer every 200 um, so that its registers come early enough for a delay
+to balance them.
 
 Each tap is driven by a buffer of its own about 16 um outside the
 partition edge. The global router treats a clock net that reaches a

@@ -19,7 +19,11 @@ TOP_GROUP_INSERTION_READ := $(shell cat $(GROUP_ABSTRACT)/insertion.txt 2>/dev/n
 export TOP_GROUP_INSERTION ?= $(if $(TOP_GROUP_INSERTION_READ),$(TOP_GROUP_INSERTION_READ),1.5)
 # The kit's fanout limit of 8 holds on clock nets too.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The core's tree runs to both ends of the arm, 2.5 mm each way. With a
+# buffer every 100 um its registers arrived 0.16 ns after the partitions'
+# at slow with no delay left to remove; every 200 um they come 0.28 ns
+# early, which the root's delay takes up.
+export CTS_BUF_DISTANCE = 200
 # Port budgets count from the registers' mean clock arrival, so timing is
 # repaired only once the tree exists, in clock_post.tcl.
 export SKIP_CTS_REPAIR_TIMING = 1

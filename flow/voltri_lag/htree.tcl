@@ -215,8 +215,9 @@ set arm_x [clear_column $arm_x $trunk_y $north_y]
 puts [format "htree: vertical legs of the arm near x %.2f" [um $arm_x]]
 set net [run_wire $clock_net htree_trunk [list [list $port_x $trunk_y] [list $arm_x $trunk_y] \
   [list $arm_x $center_y]] $port_x]
+set trunk_net $net
 set center [add_buffer htree_center $buffer_master $arm_x $center_y $arm_x]
-feed $net $center
+feed $trunk_net $center
 set center_net [drive $center clk_htree_center]
 
 # Branches
@@ -277,7 +278,12 @@ foreach {side x} [list west $west_x east $east_x] {
 }
 
 # Core root, beside the center buffer
-add_root core $center_net [expr {$arm_x + 20 * $dbu}] $center_y $arm_x $core_sinks
+# The core's tree reaches both ends of the arm and is the deepest of the
+# top's trees. Fed from the center buffer's output, the core's registers
+# sat 0.28 ns behind the partitions' at the slow corner with no delay left
+# to remove, so the root takes the trunk's end, ahead of the center buffer,
+# and clock_post.tcl adds the delay that balances it.
+add_root core $trunk_net [expr {$arm_x + 20 * $dbu}] $center_y $arm_x $core_sinks
 
 # Clock gates
 # A gate on the core tree would clock its registers a gate and a tree
