@@ -26,10 +26,10 @@ voltri_group_eco,core_area_um2,3.61182e+06
 voltri_group_eco,die_area_um2,3.65783e+06
 voltri_group_eco,excepted_endpoints,0
 voltri_group_eco,exceptions,2
-voltri_group_eco,hold_slack_ns,0.013077
+voltri_group_eco,hold_slack_ns,0.044648
 voltri_group_eco,period_ns,8
 voltri_group_eco,power_mw,51.5454
-voltri_group_eco,setup_slack_ns,0.474647
+voltri_group_eco,setup_slack_ns,0.225339
 voltri_group_eco,synth_cells,108340
 voltri_group_eco,timed_endpoints,47532
 voltri_group_eco,wire_length_um,3.8031e+06
