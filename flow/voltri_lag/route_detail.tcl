@@ -30,3 +30,29 @@ if {[info commands ::grt::have_guides_or_nothing] eq ""} {
     return 1
   }
 }
+
+# Antenna repair
+# The H-tree's drawn nets are do-not-touch and have no guides. The flow's
+# antenna repair after detailed routing took the west edge leg's wire
+# (clk_htree_west_middle) and left the net open, so the flow stopped on an
+# unrouted net after an hour of routing. The drawn nets are made special
+# while the repair runs, which it skips, and the check after the repair and
+# the sign-off antenna check still judge them.
+if {[info commands ::repair_antennas_of_all_nets] eq ""} {
+  rename ::repair_antennas ::repair_antennas_of_all_nets
+  proc ::repair_antennas {args} {
+    set drawn {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isDoNotTouch] && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        $net setSpecial
+        lappend drawn $net
+      }
+    }
+    puts "route_detail: [llength $drawn] drawn nets left out of antenna repair"
+    set result [::repair_antennas_of_all_nets {*}$args]
+    foreach net $drawn {
+      $net clearSpecial
+    }
+    return $result
+  }
+}
