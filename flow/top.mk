@@ -128,15 +128,17 @@ top-final: flow-home
 # extraction, so that run comes first. The hold ECO at the fast corner
 # alone follows, one session for each mode, on the extraction that the
 # flow's report step makes of the clock ECO, and then the nets that its
-# routing left with violations are routed again. Last, the roots' delays are
-# sized once more on the extraction of the routed ECO. As for the partition,
+# routing left with violations are routed again. The roots' delays are then
+# sized once more on the extraction of the routed ECO. Last, every output
+# whose net also feeds logic gets a buffer, and a clock driver over the
+# fanout limit gets copies beside it (eco_drivers.tcl). As for the partition,
 # it runs again when the base's final stamp, its scripts or the extraction
 # changed, and top-eco-run runs it in any case.
 TOP_ECO = $(TOP_WORK)/results/ihp-sg13g2/voltri_lag/eco
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/voltri_lag/eco
 TOP_BASE_PARASITICS ?= $(TOP_ROOT)/build/signoff/voltri_lag/parasitics
 TOP_ECO_STEP = $(TOP_ECO)/top-eco.stamp $(TOP_RESULTS)/final.stamp \
-	$(addprefix $(TOP_ROOT)/flow/voltri_lag/,eco_clock.tcl eco_hold.tcl eco_drc.tcl eco_balance.tcl) \
+	$(addprefix $(TOP_ROOT)/flow/voltri_lag/,eco_clock.tcl eco_hold.tcl eco_drc.tcl eco_balance.tcl eco_drivers.tcl) \
 	$(wildcard $(TOP_BASE_PARASITICS)/*.spef)
 
 .PHONY: top-eco top-eco-run
@@ -164,6 +166,9 @@ top-eco-run: flow-home
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/voltri_lag/eco_balance.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_balance ECO_BALANCE_INPUT=$(TOP_ECO)/6_final.odb \
 		ECO_BALANCE_SPEF=$(TOP_ECO)/6_final.spef ECO_BALANCE_OUTPUT=$(TOP_ECO)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/voltri_lag/eco_drivers.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_drivers ECO_DRIVERS_INPUT=$(TOP_ECO)/6_1_fill.odb \
+		ECO_DRIVERS_OUTPUT=$(TOP_ECO)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Wire values of the top (flow/voltri_lag/setRC.tcl), fitted to the base's
