@@ -37,8 +37,12 @@ foreach bterm [$block getBTerms] {
   if {$loads == 0 || $driver eq ""} {
     continue
   }
+  # The port's own net keeps the port's name, which a netlist gives the
+  # port. Left on the inner net, it shorted the buffer in the netlist.
   set buffer [odb::dbInst_create $block $port_master eco_port_buffer_$buffered]
-  set port_net [odb::dbNet_create $block eco_port_net_$buffered]
+  set port_name [$net getName]
+  $net rename eco_port_net_$buffered
+  set port_net [odb::dbNet_create $block $port_name]
   lassign [[$driver getInst] getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
