@@ -78,10 +78,10 @@ grant order and sends the frames to the uplink MAC.
      - center
      - read-modify-write pipeline on the 256x16 SRAM, failover, sweep
    * - ``vl_member_fifo`` (x4)
-     - north end
+     - along the arm, each slot near its partition's port stage
      - an 8-word slot per partition, word credit to each partition
    * - ``vl_member_egress`` (x4)
-     - north end
+     - north half of the arm
      - output register to the MAC, failure latch, discards, completions
    * - ``vl_credit_decoder``
      - north end

@@ -246,7 +246,7 @@ count of violations left; the kit's DRC deck is in the sign-off run.
    * - group 5
      - voltri_group
      - 5d366e2
-     - GDS, SRAMs clocked with their capture flops; whole sign-off run started, its timing, electrical, LVS and antenna checks pass
+     - GDS, SRAMs clocked with their capture flops; whole sign-off run (4.3 h, the kit's extra rules) passes 29 checks and failed only on the record of the old setup slack, which was renewed
      - +0.225 (sign-off)
      - 0
      - +0.008 (sign-off, fast)
@@ -279,11 +279,22 @@ count of violations left; the kit's DRC deck is in the sign-off run.
    * - top 5
      - voltri_lag
      - 5d366e2
-     - global route, stand-in partition views, drawn H-tree
+     - detailed route, stand-in partition views, drawn H-tree; 6 violations after 64 iterations, cut off by the session's end in the antenna repair's routing
      - -0.26 (estimate)
      - -2.67
      - +0.04 (estimate)
      - 2,324 tiles
-     - not run
+     - 6
      - not read
      - Base flow of voltri_lag, misses fixed at their causes
+   * - top 6
+     - voltri_lag
+     - 5d366e2
+     - GDS on the rebuilt partition's views; whole sign-off run: routing, antenna, LVS, DRC, placement and 19 more pass, hold and two electrical items open (signoff/pending)
+     - +0.121 (sign-off)
+     - 0
+     - -0.004 (sign-off, fast, 1 endpoint)
+     - 1,483 tiles at global route
+     - 0
+     - 944,760 um2 of cells
+     - Routing of voltri_lag, sixth run

@@ -9,10 +9,10 @@ voltri_group,core_area_um2,3.61182e+06
 voltri_group,die_area_um2,3.65783e+06
 voltri_group,excepted_endpoints,0
 voltri_group,exceptions,2
-voltri_group,hold_slack_ns,0.013621
+voltri_group,hold_slack_ns,0.007641
 voltri_group,period_ns,8
 voltri_group,power_mw,51.5453
-voltri_group,setup_slack_ns,0.476501
+voltri_group,setup_slack_ns,0.225409
 voltri_group,synth_cells,108340
 voltri_group,timed_endpoints,47532
 voltri_group,wire_length_um,3.80304e+06
@@ -38,19 +38,19 @@ voltri_lag,bench_failover_return_cycles,2230
 voltri_lag,bench_ingress_accept_pct,100
 voltri_lag,bench_stall_words_per_cycle_pct,100
 voltri_lag,bench_uplink_words_per_cycle_pct,100
-voltri_lag,cell_area_um2,947206
+voltri_lag,cell_area_um2,944760
 voltri_lag,core_area_um2,1.72063e+07
 voltri_lag,die_area_um2,1.72063e+07
-voltri_lag,excepted_endpoints,2564
+voltri_lag,excepted_endpoints,2548
 voltri_lag,exceptions,4
-voltri_lag,hold_slack_ns,-0.157849
+voltri_lag,hold_slack_ns,-0.003951
 voltri_lag,max_delays_ns,24
 voltri_lag,period_ns,8
-voltri_lag,power_mw,295.318
-voltri_lag,setup_slack_ns,-0.180198
+voltri_lag,power_mw,293.114
+voltri_lag,setup_slack_ns,0.12069
 voltri_lag,synth_cells,38347
-voltri_lag,timed_endpoints,35686
-voltri_lag,wire_length_um,4.27037e+06
+voltri_lag,timed_endpoints,35678
+voltri_lag,wire_length_um,4.19844e+06
 voltri_lag_eco,bench_cycles,6135
 voltri_lag_eco,bench_failover_return_cycles,2230
 voltri_lag_eco,bench_ingress_accept_pct,100

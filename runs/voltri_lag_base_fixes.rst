@@ -112,21 +112,44 @@ conclusive, and it was dropped. The miss stays open in signoff/pending.
 Detailed routing
 ----------------
 
-Detailed routing of this top ran 26 iterations and was stopped with the
-session. It did not converge: 310 violations after the fourth iteration and
-243 after the 25th, 231 of them shorts (145 on TopMetal1, 39 on Metal5, 29
-on Metal4), nearly all between access group 1's receive nets
+Detailed routing of this top was last read at its 26th iteration, with 243
+violations, 231 of them shorts (145 on TopMetal1, 39 on Metal5, 29 on
+Metal4), nearly all between access group 1's receive nets
 (``ag1_rx_data[14]``, ``ag1_rx_last[3]``, ``ag1_rx_data[18]``,
 ``ag1_rx_ready[2]``) and partition 1's obstruction, at x 58 to 67 um and y
-about 1,231 um, next to that partition's receive pins::
+about 1,231 um, 28 to 37 um inside that partition::
 
     bbox = (58.4150, 1231.7600) - (67.0300, 1231.9600) on Layer Metal5
 
-No H-tree net is among them. The fourth top had left 8 shorts of one net.
-The cause is not known yet. The west edge leg of the drawn tree ends at the
-height of the south taps (y 1,302.84 um), where partition 1's receive pins
-and the edge root's tree stand in the same 30 um channel, so that corner is
-the first place to look.
+The run went on after that reading, to the router's last iteration, until
+the session ended. Its log (``5_2_route.tmp.log``) shows 20,737 violations
+after the first iteration, 218 after the fifth and 6 after the 64th, in
+4,686 s. The 6 are shorts and spacing misses of one net,
+``ag2_rx_data[17]``, against partition 2's obstruction on Metal4 and
+Metal5, again up to 29 um inside the partition::
+
+    Took 4686 seconds: detailed_route ... -droute_end_iter 64
+    [INFO GRT-0012] Found 371 antenna violations.
+    [INFO GRT-0015] Inserted 531 diodes.
+
+The second routing pass after the diodes was cut off by the end of the
+session, so this top has no routed database. No H-tree net was among the
+violations.
+
+The cause is the placement of the access groups' port stages. Every
+receive net passes a port buffer, one or two hold delays and the port stage
+flip-flop in the 30 um channel between the die edge and the partition's
+receive pins, and the rows there ended 10 um short of the partition (the
+macro halo), so 20 um of row carried them. One group's 44 flip-flops
+(16.8 um each), 44 port buffers and about 60 delay cells
+(``sg13g2_dlygate4sd3_1``, 4.32 um) spread over 340 um of the channel for
+pins that span 80 um, and the router ran the nets up and down the channel
+and then through the partition's edge. The hold delays are real: the ports'
+minimum input delay counts from the core registers' mean clock arrival, and
+the port stage's clock comes through the edge leg, 0.31 ns later at fast
+with the derates, so each receive input needs about 0.2 ns more. The next
+top (``top 6``) takes the port buffers off the receive ports and runs the
+rows of the outer channels to 2 um from the partitions.
 
 Not run
 -------
