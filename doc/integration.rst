@@ -17,11 +17,12 @@ the path reports of the flat design (``build/handoff/flat``) and ``make
 htree-report`` the H-tree report (``build/handoff/htree.txt``, short form in
 ``runs/htree.txt``).
 
-Figures below name the run they come from. Most come from the fourth top and
-the partition under it, both after their ECO (run record "Routing of
-voltri_lag, fourth run", and ``make flat-timing`` on those databases in
-runs/flat/eco). The closing build replaces them, and a figure marked "from
-the closing run" has not been measured yet.
+Figures below name the run they come from. Most come from the sixth
+build, the partition with its SRAMs clocked from their capture flip-flops'
+gate and the top built on its views, both after their ECO (run records "SRAM
+clocks of voltri_group" and "Routing of voltri_lag, sixth run", and ``make
+flat-timing`` on those databases in runs/flat/eco). Some still come from the
+fourth top, as named.
 
 Pins
 ----
@@ -147,34 +148,38 @@ its own for AXI4-Lite.
      - limit
      - run
    * - tap of ``u_group0`` to ``u_group3``
-     - 1.840, 1.815, 1.843, 1.817 ns
+     - 1.622, 1.625, 1.623, 1.626 ns
      -
-     - flat timing of the fourth top's ECO (runs/flat/eco, func, slow)
+     - flat timing of the sixth build's ECO databases (runs/flat/eco, func, slow)
    * - spread of the four taps
-     - 0.028 ns
+     - 0.003 ns
      - 0.120 ns
      - the same
    * - partition registers from the tap, mean
-     - 1.977 ns
+     - 1.973 ns
      -
-     - partition ECO on the 2,540.16 um outline (run record "Routing of
-       voltri_lag, fourth run")
+     - the partition's ECO database on its sign-off extraction (``make
+       group-abstract``)
    * - insertion, latest register
-     - 4.276 ns
+     - 4.735 ns, an ``axil_clk`` register
      - 5.1 ns
-     - flat timing of the fourth top's ECO
+     - flat timing of the sixth build's ECO databases
    * - top registers against the partitions'
-     - 3.823 against 3.820 ns
+     - 3.628 against 3.610 ns
      - 0.1 ns apart
      - the same
    * - arrivals at fast, each partition's first and last flip-flop and SRAM
        clock pins, the H-tree's wire by layer
-     - from the closing run
+     - taps at fast 0.706 to 0.708 ns; partition registers 0.777 to 0.992 ns
+       from the tap at fast, their SRAM clock pins 0.872 to 0.893 ns
      -
-     - ``make htree-report`` (runs/htree.txt)
+     - ``make htree-report`` on the sixth build's ECO databases
+       (runs/htree.txt)
 
-The partitions' SRAMs are clocked about 1 ns before their flip-flops in
-that run, which stands open (see Open items).
+The partitions' SRAMs are now clocked with their capture flip-flops, and
+no longer widen the arrival spread. The ``axil_clk`` registers arrive up to
+1.1 ns after the rest, which fails the 0.8 ns skew limit and stands open
+(see Open items).
 
 Both resets are asynchronous and active low. Inside, each passes a reset
 synchronizer on ``clk``, so both are asserted and released in step with
@@ -210,7 +215,7 @@ The budgets count from the mean clock arrival of the level's registers,
 not from the clock pin. Each input and output delay is set against the
 register whose ``clk`` arrival is nearest that mean (``-reference_pin``).
 The chip should therefore budget its side of a path from the same point,
-about 3.8 ns after the ``clk`` pin at slow in the fourth top. Every minimum
+about 3.6 ns after the ``clk`` pin at slow in the sixth top. Every minimum
 is 0. Outputs drive 15 fF. In ``shift`` every port of the top has 50% of
 the 40 ns shift period against ``clk``.
 
@@ -230,70 +235,70 @@ the 40 ns shift period against ``clk``.
      - 20 ns
      - ``clk`` registers' mean
      - ``sg13g2_buf_2``
-     - from the closing run
+     - setup +1.854 ns, hold +0.387 ns
    * - ``agN_rx_ready``
      - out
      - 3.6 ns
      - 20 ns
      - ``clk`` registers' mean
      - 15 fF
-     - from the closing run
+     - setup +3.094 ns, hold +0.109 ns
    * - ``upM_tx_*``
      - out
      - 4.0 ns (50%)
      - 20 ns
      - ``clk`` registers' mean
      - 15 fF
-     - from the closing run
+     - setup +2.230 ns, hold +0.145 ns
    * - ``upM_tx_ready``, ``up_link_up``
      - in
      - 4.0 ns
      - 20 ns
      - ``clk`` registers' mean
      - ``sg13g2_buf_2``
-     - from the closing run
+     - setup +0.113 ns, hold +0.156 ns
    * - ``cr_valid``, ``cr_data``
      - in
      - 4.0 ns
      - 20 ns
      - ``clk`` registers' mean
      - ``sg13g2_buf_2``
-     - from the closing run
+     - setup +1.868 ns, hold +0.093 ns
    * - ``cr_ready``
      - out
      - 4.0 ns
      - 20 ns
      - ``clk`` registers' mean
      - 15 fF
-     - from the closing run
+     - setup +3.098 ns, hold +0.155 ns
    * - ``axil_*`` inputs
      - in
      - 8.8 ns (55% of 16 ns)
      - 20 ns
      - ``axil_clk`` registers' mean (``clk`` in shift)
      - ``sg13g2_buf_2``
-     - from the closing run
+     - setup +2.153 ns, hold +0.836 ns
    * - ``axil_*`` outputs
      - out
      - 8.8 ns
      - 20 ns
      - ``axil_clk`` registers' mean (``clk`` in shift)
      - 15 fF
-     - from the closing run
+     - setup +6.252 ns, hold +0.145 ns
    * - ``aclk_phase``, ``scan_out``
      - out
      - 4.0 ns
      - 20 ns
      - ``clk`` registers' mean
      - 15 fF
-     - from the closing run
+     - setup +2.851 ns, hold +0.247 ns
    * - ``scan_in``
      - in
      - 4.0 ns
      - 20 ns
      - ``clk`` registers' mean
      - ``sg13g2_buf_2``
-     - from the closing run
+     - setup +0.333 ns, hold +0.081 ns
    * - ``scan_en``, ``test_mode``
      - in
      - held at 0
@@ -307,7 +312,7 @@ the 40 ns shift period against ``clk``.
      - 0, then at most 20 ns inside
      - the ``clk`` edge itself
      - ``sg13g2_buf_2``
-     - from the closing run
+     - setup +1.491 ns, hold not timed
    * - ``clk``
      - in
      -
@@ -335,52 +340,52 @@ only through the top, whose flat timing checks both halves at once.
      - in
      - 4.4 ns (55%)
      - 22 ns (55%)
-     - from the closing run
+     - setup +5.297 ns, hold +0.179 ns
    * - ``rx_ready``
      - out
      - 4.4 ns
      - 22 ns
-     - from the closing run
+     - setup +5.303 ns, hold +0.421 ns
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 4.4 ns
      - 22 ns
-     - from the closing run
+     - setup +4.225 ns, hold +0.308 ns
    * - ``cfg_ready``, ``cfg_rvalid``, ``cfg_rdata``, ``cfg_error``
      - out
      - 4.4 ns
      - 22 ns
-     - from the closing run
+     - setup +4.458 ns, hold +0.112 ns
    * - ``crd_valid``, ``crd_ecid``, ``crd_tc``, ``crd_count``
      - in
      - 4.4 ns
      - 22 ns
-     - from the closing run
+     - setup +5.179 ns, hold +0.159 ns
    * - ``crd_match``, ``req_*``
      - out
      - 4.4 ns
      - 22 ns
-     - from the closing run
+     - setup +4.553 ns, hold +0.281 ns
    * - ``rsp_*``, ``eg_credit``, ``done_valid``, ``done_discard``
      - in
      - 4.4 ns
      - 22 ns
-     - from the closing run
+     - setup +3.313 ns, hold +0.220 ns
    * - ``eg_valid``, ``eg_data``, ``eg_last``, ``eg_bytes``
      - out
      - 4.4 ns
      - 22 ns
-     - from the closing run
+     - setup +5.401 ns, hold +0.179 ns
    * - ``rst_n``, ``scan_in``
      - in
      - 4.4 ns
      - 22 ns
-     - from the closing run
+     - setup +0.333 ns, hold +0.455 ns
    * - ``scan_out``
      - out
      - 4.4 ns
      - 22 ns
-     - from the closing run
+     - setup not timed, hold not timed
 
 Every input of the partition is driven by an ``sg13g2_buf_2`` in its SDC,
 its ``clk`` by an ``sg13g2_buf_8``, and every output drives 15 fF. The
@@ -388,11 +393,12 @@ reference is the partition register nearest the mean ``clk`` arrival of its
 own registers. ``scan_en`` and ``test_mode`` are held by case analysis in
 both modes.
 
-Flat timing of the fourth top found the worst path through any partition
-pin at +0.314 ns of setup (``func``, slow) and +0.144 ns of hold (fast, both
-modes). Each flat timing session now writes the worst setup and hold slack
-of every port group of both levels to runs/flat/eco/MODE_CORNER_paths.txt,
-which fills the last columns above from the closing run.
+The worst slack columns come from flat timing of the sixth build's ECO
+databases (``make flat-timing``, runs/flat/eco/func_slow_paths.txt for
+setup at slow and func_fast_paths.txt for hold at fast, both in ``func``).
+There the worst path through any partition pin has +0.333 ns of setup and
++0.302 ns of hold at slow. Each session writes the worst slack of every
+port group of both levels, so a new build refills these columns.
 
 Scan
 ----
@@ -453,10 +459,10 @@ top of these.
      - 1.5%
      - 0.09% (1.07 mV)
      - sign-off run of the partition's ECO
-   * - closing build
+   * - sixth build
      - 1.5% each
-     - from the closing run
-     - its sign-off runs
+     - top base 0.21% (2.52 mV), partition base 0.09% (1.07 mV)
+     - whole sign-off runs of both bases
 
 The same runs estimate 295.4 mW for the block at 125 MHz, of which
 51.55 mW for each partition, from activity of a simulation without cell
@@ -526,8 +532,7 @@ has not yet been run through DRC and LVS as one chip.
 Open items
 ----------
 
-The following stand open in signoff/pending, with the figures of the runs
-that found them:
+The following stand open, with the figures of the runs that found them:
 
 .. list-table::
    :header-rows: 1
@@ -535,22 +540,22 @@ that found them:
    * - item
      - figure
      - run
-   * - flat skew on timed paths
-     - -1.095 ns against 0.8 ns, from ``u_group0/u_writer.mem_wr_data[17]``
-       to a cell-buffer SRAM's ``A_CLK``. The partition's tree clocks its
-       SRAMs at 2.77 to 2.85 ns, about 1 ns before its flip-flops (3.58 to
-       3.97 ns). The arrival spread over the 48,176 flip-flops passes at
-       0.576 ns.
-     - flat timing of the fourth top's ECO (runs/flat/eco, func, slow)
-   * - H-tree wire below Metal5
-     - 8 of 28 nets with 2,860 um below Metal5, 1,319 um of it on Metal4 in
-       the east edge leg (``clk_htree_east_middle``)
-     - ``make top-clock-layers`` on the fourth top's ECO
-   * - setup, hold, electrical, antenna, LVS and routing of the top's base
-     - setup -0.180 ns, hold -0.157 ns, 3 slew, 3 capacitance and 1 fanout
-       pin, 1 antenna net, 1 short, 8 routing shorts
-     - sign-off runs of the fourth top's base, all repaired by its ECO,
-       whose run passes
+   * - flat skew
+     - -0.916 ns on timed paths against 0.8 ns, from ``u_axil/cmd_valid``
+       to ``u_regs/req_wdata[25]``, and 1.131 ns of arrival spread over the
+       48,176 flip-flops. The four delay cells ahead of the AXI clock gate
+       were sized on placement estimates and take 2.0 ns routed, so the
+       ``axil_clk`` registers arrive up to 4.735 ns. Flat setup and hold
+       pass.
+     - flat timing of the sixth build's ECO databases (runs/flat/eco, func,
+       slow)
+   * - hold and electrical of the top's base
+     - hold -0.004 ns on one scan path, fanout 32 at the first
+       ``axil_clk`` buffer, 15 ``rx_ready`` outputs without a port buffer
+     - sign-off run of the sixth top's base; the ECO repairs all three
+   * - the partition's mutants bar at a release
+     - 25 of 30 (83.3%) by the design's own bench, against 85%
+     - release run of the partition's ECO configuration
 
 The top's base database is not the one handed off: the views come from
 the ECO databases, whose sign-off runs pass.

@@ -5,101 +5,92 @@ VOLTRI-LAG is the upstream aggregation and LAG hashing stage of a 16-port
 partition `voltri_group` each tag, hash and buffer the frames of four GbE
 access ports, and the top `voltri_lag` maps 256 flow buckets to four
 2.5 Gb/s LAG members, with failover, credit return and AXI4-Lite registers.
-The specification is doc/interface.rst, the plan doc/plan.rst and the review
-table doc/design_review.rst.
+The specification is doc/interface.rst, the plan doc/plan.rst, the
+integration notes doc/integration.rst and the review table
+doc/design_review.rst.
 
-![voltri_group routed: SRAMs at the four corners, logic between them](runs/voltri_group_routed.png)
+![voltri_lag routed: the four partitions, the spine between them and the top's clock wiring with the drawn H-tree](runs/voltri_lag_routed.png)
 
-The design is not signed off. Both levels gave SIGNOFF PASS on their ECO
-databases in the whole runs of the fourth build (runs/signoff/voltri_group_eco.txt,
-runs/signoff/voltri_lag_eco.txt), and `make signoff` repeated them from a
-fresh clone (runs/make_signoff.rst). Flat skew on timed paths into the
-partition's SRAM clock pins failed there (-1.095 ns against 0.8 ns), and so
-did the H-tree's wire below Metal5. Both are now fixed in the flow: the
-partition clocks each SRAM with its capture flip-flops (run record "SRAM
-clocks of voltri_group") and the top draws its H-tree as fixed wires (run
-record "Drawn H-tree of voltri_lag"). The partition has been rebuilt with
-the new SRAM clocks; a top on its views, and the flat timing that judges the
-skew, come with the next `make signoff`. What stays open is in
-signoff/pending and under Status.
+The design is not signed off. The sixth build (partition rebuilt with its
+SRAMs clocked from their capture flip-flops' gate, top rebuilt on its views)
+is routed at both levels and was judged by the sign-off command in whole
+runs, listed below with commit and verdict. What stays open is in
+signoff/pending and under Status, and no release was made.
 
 ## Targets and results
 
-Figures name the run that made them. Figures from placement or from the
-partition's abstract are estimates.
+Figures name the run that made them; "sixth build" is the partition of run
+record "SRAM clocks of voltri_group" and the top of run record "Routing of
+voltri_lag, sixth run", at commits 9a069ad to a66be4b. Figures from
+placement or from the partition's abstract are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, every run at both levels | pass | 14 of 14 pass | sign-off runs of the partition and the top ECO (runs/signoff/voltri_group_eco.txt, voltri_lag_eco.txt) |
+| bench, every run at both levels | pass | 14 of 14 pass | whole sign-off runs of the sixth build |
 | `ingress_accept_pct`, `uplink_words_per_cycle_pct` | 100, 100 | 100, 100 | bench workload run |
-| coverage, lines and branches | 90% | 100% and 100% at both levels | runs/coverage.rst |
-| mutants caught, all / control | 85% / 70% | partition 26 of 30 (87%) and 20 of 20 with its reset bench, 25 of 30 (83.3%) by the top-level bench alone, which binds at a release; top 30 of 30 and 19 of 20 (95%) | `signoff run --only design,bench,mutants` on both levels, runs/mutants.rst |
-| gate-level bench, synthesized and final netlists | pass | 22 of 22 at both levels | sign-off runs of the partition and the top ECO |
-| no control output unknown after reset (R5) | none | none | `make xcheck`, runs/xcheck.rst |
-| scan shift through every chain | pass | partition netlist: 4 chains, 10,065 flops, pass; flat top: 20 chains, 48,176 flops (4 x 10,065 in the partitions, 7,916 in the top), pass | `make scan-sim-group`, `make scan-sim-top`, runs/scan.rst |
-| partition setup and hold, func and shift, slow and fast | 0 ns | setup +0.475 ns (func, slow), hold +0.013 ns (fast); slack check 42 of 42 | partition ECO sign-off run |
-| partition slew, capacitance, fanout | Liberty | none over, on the base and the ECO database | partition sign-off runs, runs/voltri_lag_route_4.rst |
+| coverage, lines and branches | 90% | 100% and 100% at both levels | whole sign-off runs, runs/coverage.rst |
+| mutants caught, all / control | 85% / 70% | partition 26 of 30 and 20 of 20 with its reset bench; 25 of 30 (83.3%) by the design's own bench, which binds at a release and failed the partition's release run; top 30 of 30 and 19 of 20 | whole and release runs, runs/mutants.rst |
+| gate-level bench, synthesized and final netlists | pass | 22 of 22 at both levels | whole sign-off runs |
+| no control output unknown after reset | none | none | `make xcheck`, runs/xcheck.rst |
+| scan shift through every chain | pass | partition 4 chains and flat top 20 chains pass on the fourth build; not run on the sixth | `make scan-sim-group`, `make scan-sim-top`, runs/scan.rst |
+| partition setup and hold, func and shift, slow and fast | 0 ns | ECO +0.225 ns (func, slow) and +0.045 ns (fast); base +0.225 and +0.008 ns | partition whole runs, sixth build |
+| partition DRC, LVS, antennas, routing, electrical | clean | all pass; the base's DRC with the kit's extra rules (4.3 h), the ECO's with the main rules | partition whole runs, sixth build |
 | partition utilization, final database | 52% | 51.8% on the 1,440 x 2,540.16 um outline | `make check-utilization`, runs/voltri_lag_route_4.rst |
-| IR drop, each level | 1.5% | partition 0.09% (1.07 mV), top 0.23% (2.80 mV) | sign-off runs of the partition and the top ECO |
-| grid current density | LEF DC limits | worst 0.22 of the limit in the partition, 0.47 in the top | `make check-current-density`, runs/checks.rst |
-| hold buffers | under 10% of cell area | partition 0.60% (463 buffers), top 1.50% (871) | `make check-hold-buffers` on the ECO databases |
-| partition DRC, LVS, antennas, routing | clean | all pass, DRC with the kit's main rules | partition ECO sign-off run |
-| channel widths | 40 um | outer 30 and 31.08 um, middle 39.90 um | `make check-channels` on the top ECO database |
-| top setup and hold, func and shift, slow and fast | 0 ns | every item passes: setup +0.048 ns (func, slow), hold +0.027 ns (fast); fourth base -0.180 and -0.157 ns | top ECO sign-off run, runs/signoff/voltri_lag_eco.txt |
-| top slew, capacitance and fanout | Liberty | none over; fourth base 3 slew, 3 capacitance and 1 fanout pin | top ECO sign-off run |
-| top port skew | 0.5 ns | passes; 1.115 ns before the last clock balance of the ECO | top ECO sign-off run, runs/voltri_lag_route_4.rst |
-| top routing, antennas, LVS, DRC | clean | all pass: LVS 11 of 11, DRC with the kit's main rules, antennas, routing | top ECO sign-off run |
-| tap spread, insertion, flat skew | 120 ps, 5.1 ns, 0.8 ns | 28 ps, 4.276 ns, arrival spread 0.576 ns; top registers +0.003 ns against the partitions'; skew on timed paths -1.095 ns into the partition's SRAM clock pins, which its tree clocked 1 ns early (open); the rebuilt partition's own skew into and out of its SRAMs is -0.017 to +0.047 ns and -0.104 to -0.162 ns at slow, read path +0.225 ns | `make flat-timing` on the fourth build's ECO databases, runs/flat/eco; `report_sram_clock.tcl` on the rebuilt partition's base, runs/voltri_group_sram_clock.rst |
-| H-tree on Metal5 and TopMetal1 | pin stubs only below | fourth base 7 of 28 nets, 2,414 um below Metal5; its ECO 8 of 28, 2,860 um; drawn tree at the tree stage, 28 of 28 nets, 34 um in 65 pin stubs | `make top-clock-layers`, runs/voltri_lag_route_4.rst, runs/voltri_lag_htree.rst |
-| flat setup and hold | 0 ns | every session passes: setup +0.048 ns (func, slow), hold +0.027 ns (fast); none inside the partitions | `make flat-timing` on the ECO databases, runs/flat/eco |
-| partition outline | 52% | 1,440 x 2,540.16 um | doc/plan.rst, RTL freeze and outlines |
-| die | from the partitions and a spine | 3,320.16 x 5,182.38 um | doc/plan.rst |
+| IR drop, each level | 1.5% | partition 0.09%, top base 0.21% (2.52 mV) | whole sign-off runs |
+| top setup and hold, func and shift, slow and fast | 0 ns | base +0.121 ns (func, slow) and -0.004 ns (fast, 1 endpoint); ECO: see Status | `signoff run signoff/voltri_lag.toml --record`, runs/voltri_lag_route_6.rst |
+| top slew, capacitance and fanout | Liberty | base: slew and capacitance pass, fanout 32 at the first `axil_clk` buffer; ECO: see Status | top whole runs |
+| top routing, antennas, LVS, DRC | clean | base: all pass, router 0 violations | top base whole run |
+| H-tree on Metal5 and TopMetal1 | pin stubs only below | 28 of 28 nets, 16,001 um on Metal5 and TopMetal1, 32.7 um below in 65 pin stubs, on the routed base and ECO | `make top-clock-layers`, runs/voltri_lag_route_6.rst |
+| tap spread, insertion | 120 ps, 5.1 ns | 3 ps, 4.735 ns | `make flat-timing` on the sixth build's ECO databases, runs/flat/eco |
+| flat skew | 0.8 ns | fails: -0.916 ns on timed paths and 1.131 ns of arrival spread, both from the `axil_clk` registers (open); the SRAM clock pins no longer widen the spread | `make flat-timing`, runs/flat/eco/func_slow.txt |
+| flat setup and hold | 0 ns | setup +0.113 ns (func, slow), hold +0.017 ns (fast) | `make flat-timing`, runs/flat/eco |
+| channel widths | 40 um | outer 30 and 31.08 um, middle 39.90 um | `make check-channels` |
+| partition outline, die | 52%; from the partitions | 1,440 x 2,540.16 um; 3,320.16 x 5,182.38 um | doc/plan.rst |
 
 ## Status
 
 The RTL is frozen at commit 5d366e2 (doc/plan.rst, "RTL freeze and
-outlines"). Both levels' flows run from synthesis with `make group-final`
-and `make top-final`, and the ECOs with `make group-eco` and `make
-top-eco`. What stands open is listed in signoff/pending with its figure.
+outlines"). Both levels run from synthesis with `make group-final` and
+`make top-final`, and their ECOs with `make group-eco` and `make top-eco`.
 
-Both levels were built again from synthesis on the partition's 52% outline
-(run record "Routing of voltri_lag, fourth run"). The partition's ECO
-database gives SIGNOFF PASS in a whole run, its DRC with the kit's main
-rules, as a release of over 10,000 cells does; its base had a timing run
-only. The top's flow now estimates wires with values fitted to its own
-extraction, buffers the north and south inputs at their pins and clocks the
-member table's SRAM from the registers' tree. Its ECO adds a hold repair at
-the fast corner alone in each mode, routes again the nets that the router
-left with violations, and sizes the roots' delays once more on the routed
-ECO's own extraction. The top ECO's whole run gives SIGNOFF PASS with 31 checks, LVS and DRC with the kit's main rules among them, and 32 in the end-to-end run, where its figures also matched the recorded ones. Flat timing passes setup and hold in both
-modes at both corners, tap spread, insertion and the arrival spread. Its
-skew on timed paths fails into the partition's SRAM clock pins, which the
-partition's tree clocks about 1 ns early for the read path. The H-tree
-keeps 2,860 um below Metal5, most of it the east edge leg.
+The partition's SRAMs are clocked from their capture flip-flops' gate
+through a buffer chain sized to those flip-flops (run record "SRAM clocks
+of voltri_group"). Its base passed every check of its whole run but the
+record of the old setup slack, which was renewed, and its ECO likewise. Its
+release run (`signoff run signoff/voltri_group_eco.toml --release`) failed
+on the mutants bar alone: the design's own bench, the top-level bench with
+the partition in it, catches 25 of 30 (83.3%), since mutant 16 shows only
+at the partition's pins, which the reset bench checks and which no top port
+shows (runs/mutants.rst).
 
-The flow now draws the H-tree as fixed wires on Metal5 and TopMetal1, which
-neither router changes (run record "Drawn H-tree of voltri_lag"). At the
-tree stage its 28 nets reach every pin with 34 um below Metal5, all of it
-in stubs at pins, and routed alone they leave no violation. Global routing
-leaves them alone and ends with 2,250 overflowing tiles (4,067 on the
-fourth top). No top has been routed to the end with the drawn tree yet.
+The sixth top (run record "Routing of voltri_lag, sixth run") routes with
+no router violation in 60 minutes, where the fifth stalled. The access
+groups' port stages now have the whole outer channel, and the receive
+ports have no port buffers. The core's root takes the trunk's end and its
+tree a buffer every 200 um, so its registers arrive with the partitions'
+(+0.018 ns flat). The drawn H-tree stays out of the antenna repair. Its
+base passes routing, antennas, LVS, DRC and setup. It misses hold by 4 ps
+on one scan path, a fanout of 32 at the first `axil_clk` buffer and a port
+buffer on 15 `rx_ready` outputs, the last two caused by this build's own
+changes and repaired by the top ECO's last step (`eco_drivers.tcl`).
 
-The base top's flow now repairs hold between `clk` and `axil_clk` at each
-corner alone after the tree, fixes the member table's capture flip-flops at
-their pins, keeps the table's clock leaf under the fanout limit, repairs
-20% inside the slew and capacitance limits and leads each feedthrough
-through the channel nearest its far pins (run record "Base flow of
-voltri_lag, misses fixed at their causes"). The egress setup class, -0.6 ns
-at placement, stays open.
+Flat timing of the sixth build passes setup and hold in both modes at both
+corners, tap spread and insertion, and fails on skew. The four delay cells
+that the tree stage puts ahead of the AXI clock gate are sized on
+placement estimates, take 2.0 ns routed at slow, and no later balance
+touches that root, so the `axil_clk` registers arrive up to 1.1 ns after
+the rest.
 
-![voltri_lag H-tree at the tree stage: Metal5 across (red), TopMetal1 up (blue), the four partitions and the member table](runs/voltri_lag_htree.png)
+## Next steps
 
-`make signoff` ran end to end once, at commit b11e69b in a fresh clone, in
-5 hours 2 minutes (runs/make_signoff.rst). It rebuilt the four databases
-byte for byte, and both ECO runs gave SIGNOFF PASS again. Its flat timing
-failed on the SRAM skew above, and its `checks` step read the folder of the
-short extraction, which has no drop analysis. The same checks passed on the
-whole runs' folders, and `make signoff` now runs them after those runs.
+- Balance the clock gates' root after routing in a session with the shift
+  SDC, where `axil_clk` is not a generated clock, ahead of the ECO's hold
+  repair.
+- In the base flow, keep the port buffers of the receive outputs, and split
+  the first `axil_clk` buffer's loads before timing repair.
+- Run `make signoff` from a fresh clone and, once it passes, the release
+  runs of both levels; a partition-level design bench is needed for the
+  partition's mutants bar at a release.
 
 ## Use
 
