@@ -9,7 +9,11 @@ table. Both are checked with Rumur v2025.02.02 through ``make model``, which
 generates the verifier, compiles it with ``cc -O2 -mcx16`` and runs it on
 four threads with a limit of 300 s for each configuration. The build files
 and the full logs are in ``build/model``. The whole run, with the faulty
-variants below, takes about 7 min 20 s.
+variants below, takes about 7 min 20 s. Run again on the frozen RTL's rules
+at the sixth build, every configuration reached the same number of states
+with the same verdicts, each faulty variant failing on its expected
+property. Its times were 1.2 to 1.8 times those below, with the machine
+busy with layout runs.
 
 Protocol model
 --------------
