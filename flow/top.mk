@@ -5,6 +5,7 @@ TOP_WORK = $(TOP_ROOT)/build/flow-top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/voltri_lag/base
 TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/voltri_lag/base
 TOP_CONFIG = $(TOP_ROOT)/flow/voltri_lag/config.mk
+TOP_SRAM_GDS = $(TOP_WORK)/sram/RM_IHPSG13_2P_256x16_c2_bm_bist.gds
 
 # Runs repeat exactly only at a fixed thread count, so it is not taken from
 # the command line.
@@ -120,8 +121,13 @@ top-cts: flow-home
 top-grt: flow-home
 	$(TOP_FLOW) grt
 
-top-final: flow-home
+top-final: flow-home $(TOP_SRAM_GDS)
 	$(TOP_FLOW) finish
+
+# Member-table SRAM layout with cell names of its own (final.mk)
+$(TOP_SRAM_GDS): $(TOP_ROOT)/flow/voltri_lag/sram_gds.py
+	mkdir -p $(dir $@)
+	klayout -b -r $< -rd source=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(notdir $@) -rd target=$@
 
 # Clock balance and hold ECO on the routed top, in a variant of its own so
 # that the base results stay as they are. It reads the top's sign-off
@@ -145,7 +151,7 @@ TOP_ECO_STEP = $(TOP_ECO)/top-eco.stamp $(TOP_RESULTS)/final.stamp \
 top-eco: flow-home $(TOP_RESULTS)/6_final.odb
 	$(STAGES) step $(TOP_ECO_STEP) -- $(MAKE) --no-print-directory -C $(TOP_ROOT) top-eco-run
 
-top-eco-run: flow-home
+top-eco-run: flow-home $(TOP_SRAM_GDS)
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/voltri_lag/eco_clock.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_clock ECO_BASE_RESULTS=$(TOP_RESULTS) ECO_BASE_REPORTS=$(TOP_REPORTS) \
 		ECO_PARASITICS=$(TOP_BASE_PARASITICS)
