@@ -136,3 +136,30 @@ registers then arrive 0.79 ns after the core's at slow (4.343 ns against
 3.556 ns). The base flow still has both causes. The top ECO's last step
 (``eco_drivers.tcl``) buffers the 15 outputs and splits the first buffer's
 loads over three copies of it.
+
+ECO
+---
+
+``make top-eco`` ran its clock ECO, the hold ECO at fast in each mode with
+routing, the rerouting of violations and the final clock balance on the
+base's extraction, and this run added a last step, ``eco_drivers.tcl``. It
+buffers the 15 ``rx_ready`` outputs at their flip-flops and splits the
+first ``axil_clk`` buffer's 32 loads over three copies of it placed
+beside it. The first version kept the port's name on the inner net, and
+the exported netlist then shorted each buffer (structure and equivalence
+failed in the ECO's first whole run, which was stopped). The script now
+renames the inner net. The built database had its 15 net pairs renamed to
+match, which moves no wire, and its report and GDS steps ran again.
+
+The hand-off's merge check then failed on the top's GDS::
+
+    FAIL: cell RM_IHPSG13_2P_DEC00 differs from the partition's GDS: placed cells
+
+The kit's 256x16 and 512x32 SRAMs hold cells of the same names with other
+contents, and the flow's GDS merge added one to the other, so both SRAMs
+were changed in the top's GDS while the sign-off DRC passed and its LVS
+took SRAMs and partitions as black boxes. The top now merges a copy of the
+table SRAM's layout whose cells below its top cell carry the prefix
+``T256_`` (``sram_gds.py``). The base's final stage ran again and gave the
+same ``6_final.odb``, and both GDS files were written again, after which
+``make handoff`` collects 28 views with the merge check passing.
