@@ -322,3 +322,9 @@ Fourth run
    * - current density
      - worst 0.220 of the limit in the partition (a Metal1 cell pin), 0.473 in the top (a Metal1 rail)
      - PASS
+
+On the sixth build's ECO databases, with the drop analysis of their whole
+sign-off runs, ``make checks`` passes: utilization 51.9% of the
+partition's core, widest plain channel 39.90 um, hold buffers 0.73% of the
+partition's cell area and 2.01% of the top's, and current density at most
+0.221 of the limit in the partition and 0.509 in the top.

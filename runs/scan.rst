@@ -141,6 +141,16 @@ taller outline, ``make scan-sim-group`` and ``make scan-sim-top`` pass again
 with the same chain lengths (5 and 32 minutes on the final netlists). The chain trace passes the scan output gates that the top adds
 behind each chain end.
 
+Sixth build
+-----------
+
+On the sixth build's ECO netlists (partition with its SRAM clock chains,
+top with its output buffers and ``axil_clk`` driver copies), ``make
+scan-sim-group`` and ``make scan-sim-top`` pass again::
+
+    SCAN PASS: 4 chains, 5098 cycles
+    SCAN PASS: 20 chains, 5098 cycles
+
 What is not covered
 -------------------
 

@@ -31,11 +31,11 @@ placement or from the partition's abstract are estimates.
 | coverage, lines and branches | 90% | 100% and 100% at both levels | whole sign-off runs, runs/coverage.rst |
 | mutants caught, all / control | 85% / 70% | partition 26 of 30 and 20 of 20 with its reset bench; 25 of 30 (83.3%) by the design's own bench, which binds at a release and failed the partition's release run; top 30 of 30 and 19 of 20 | whole and release runs, runs/mutants.rst |
 | gate-level bench, synthesized and final netlists | pass | 22 of 22 at both levels | whole sign-off runs |
-| no control output unknown after reset | none | none | `make xcheck`, runs/xcheck.rst |
-| scan shift through every chain | pass | partition 4 chains and flat top 20 chains pass on the fourth build; not run on the sixth | `make scan-sim-group`, `make scan-sim-top`, runs/scan.rst |
+| no control output unknown after reset | none | none, XCHECK PASS after 558 cycles | `make xcheck`, this session |
+| scan shift through every chain | pass | sixth build's ECO netlists: partition 4 chains and flat top 20 chains, SCAN PASS | `make scan-sim-group`, `make scan-sim-top`, runs/scan.rst |
 | partition setup and hold, func and shift, slow and fast | 0 ns | ECO +0.225 ns (func, slow) and +0.045 ns (fast); base +0.225 and +0.008 ns | partition whole runs, sixth build |
 | partition DRC, LVS, antennas, routing, electrical | clean | all pass; the base's DRC with the kit's extra rules (4.3 h), the ECO's with the main rules | partition whole runs, sixth build |
-| partition utilization, final database | 52% | 51.8% on the 1,440 x 2,540.16 um outline | `make check-utilization`, runs/voltri_lag_route_4.rst |
+| partition utilization, final database | 52% | 51.9% on the 1,440 x 2,540.16 um outline | `make checks` on the sixth build |
 | IR drop, each level | 1.5% | partition 0.09%, top base 0.21% (2.52 mV) | whole sign-off runs |
 | top setup and hold, func and shift, slow and fast | 0 ns | base +0.121 ns (func, slow) and -0.004 ns (fast, 1 endpoint); ECO: see Status | `signoff run signoff/voltri_lag.toml --record`, runs/voltri_lag_route_6.rst |
 | top slew, capacitance and fanout | Liberty | base: slew and capacitance pass, fanout 32 at the first `axil_clk` buffer; ECO: see Status | top whole runs |
@@ -44,7 +44,9 @@ placement or from the partition's abstract are estimates.
 | tap spread, insertion | 120 ps, 5.1 ns | 3 ps, 4.735 ns | `make flat-timing` on the sixth build's ECO databases, runs/flat/eco |
 | flat skew | 0.8 ns | fails: -0.916 ns on timed paths and 1.131 ns of arrival spread, both from the `axil_clk` registers (open); the SRAM clock pins no longer widen the spread | `make flat-timing`, runs/flat/eco/func_slow.txt |
 | flat setup and hold | 0 ns | setup +0.113 ns (func, slow), hold +0.017 ns (fast) | `make flat-timing`, runs/flat/eco |
-| channel widths | 40 um | outer 30 and 31.08 um, middle 39.90 um | `make check-channels` |
+| channel widths | 40 um | outer 30 and 31.08 um, middle 39.90 um | `make checks` on the sixth build |
+| hold buffers | under 10% of cell area | partition 0.73%, top 2.01% | `make checks` on the sixth build |
+| grid current density | LEF DC limits | worst 0.22 of the limit in the partition, 0.51 in the top | `make checks` on the sixth build's ECO drop analysis |
 | partition outline, die | 52%; from the partitions | 1,440 x 2,540.16 um; 3,320.16 x 5,182.38 um | doc/plan.rst |
 
 ## Status
