@@ -298,3 +298,14 @@ count of violations left; the kit's DRC deck is in the sign-off run.
      - 0
      - 944,760 um2 of cells
      - Routing of voltri_lag, sixth run
+   * - top eco 6
+     - voltri_lag
+     - 5d366e2
+     - GDS; whole sign-off run SIGNOFF PASS, 31 checks, after the partition's ECO run passed; flat skew fails (runs/flat/eco)
+     - +0.114 (sign-off)
+     - 0
+     - +0.029 (sign-off, fast)
+     - 
+     - 0
+     - 945,645 um2 of cells
+     - Routing of voltri_lag, sixth run

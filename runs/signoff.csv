@@ -56,16 +56,16 @@ voltri_lag_eco,bench_failover_return_cycles,2230
 voltri_lag_eco,bench_ingress_accept_pct,100
 voltri_lag_eco,bench_stall_words_per_cycle_pct,100
 voltri_lag_eco,bench_uplink_words_per_cycle_pct,100
-voltri_lag_eco,cell_area_um2,950127
+voltri_lag_eco,cell_area_um2,945645
 voltri_lag_eco,core_area_um2,1.72063e+07
 voltri_lag_eco,die_area_um2,1.72063e+07
-voltri_lag_eco,excepted_endpoints,2564
+voltri_lag_eco,excepted_endpoints,2548
 voltri_lag_eco,exceptions,4
-voltri_lag_eco,hold_slack_ns,0.026525
+voltri_lag_eco,hold_slack_ns,0.029075
 voltri_lag_eco,max_delays_ns,24
 voltri_lag_eco,period_ns,8
-voltri_lag_eco,power_mw,295.431
-voltri_lag_eco,setup_slack_ns,0.048473
+voltri_lag_eco,power_mw,293.194
+voltri_lag_eco,setup_slack_ns,0.11356
 voltri_lag_eco,synth_cells,38347
-voltri_lag_eco,timed_endpoints,35686
-voltri_lag_eco,wire_length_um,4.28177e+06
+voltri_lag_eco,timed_endpoints,35678
+voltri_lag_eco,wire_length_um,4.20343e+06

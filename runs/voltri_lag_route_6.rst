@@ -163,3 +163,20 @@ table SRAM's layout whose cells below its top cell carry the prefix
 ``T256_`` (``sram_gds.py``). The base's final stage ran again and gave the
 same ``6_final.odb``, and both GDS files were written again, after which
 ``make handoff`` collects 28 views with the merge check passing.
+
+Sign-off of the ECO
+-------------------
+
+The partition's ECO configuration passed its own whole run first
+(``SIGNOFF PASS voltri_group_eco: 31 passed``), which the top's LVS and
+``levels`` checks need. ``signoff run signoff/voltri_lag_eco.toml -j 8
+--record`` on the renamed and re-merged ECO then gave::
+
+    SIGNOFF PASS voltri_lag_eco: 31 passed; not applicable: rebuilt, faults, record
+
+with setup +0.114 ns (func, slow), hold +0.029 ns (fast), no router or DRC
+violation and IR drop 0.21%. ``signoff run signoff/voltri_lag.toml --only
+drc,lvs`` on the base's rewritten GDS passed both. Flat timing of the two
+ECO databases passes setup and hold and fails the skew limit on the
+``axil_clk`` registers (signoff/pending, ``clock_skew``). Not run on this
+build: ``make signoff`` end to end, and the top's release run.

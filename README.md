@@ -11,11 +11,15 @@ doc/design_review.rst.
 
 ![voltri_lag routed: the four partitions, the spine between them and the top's clock wiring with the drawn H-tree](runs/voltri_lag_routed.png)
 
-The design is not signed off. The sixth build (partition rebuilt with its
-SRAMs clocked from their capture flip-flops' gate, top rebuilt on its views)
-is routed at both levels and was judged by the sign-off command in whole
-runs, listed below with commit and verdict. What stays open is in
-signoff/pending and under Status, and no release was made.
+The design is not signed off. In the sixth build (partition rebuilt with
+its SRAMs clocked from their capture flip-flops' gate, top rebuilt on its
+views) both ECO databases give SIGNOFF PASS in whole sign-off runs
+(`voltri_group_eco` 31 checks, `voltri_lag_eco` 31 checks, commits 9a069ad
+to acaadd4), but flat timing fails the 0.8 ns skew limit on the `axil_clk`
+registers, the top's base database still misses hold by 4 ps and two
+electrical items, `make signoff` was not run end to end on this build, and
+no release was made. What stays open is in signoff/pending and under
+Status.
 
 ## Targets and results
 
@@ -36,10 +40,10 @@ placement or from the partition's abstract are estimates.
 | partition setup and hold, func and shift, slow and fast | 0 ns | ECO +0.225 ns (func, slow) and +0.045 ns (fast); base +0.225 and +0.008 ns | partition whole runs, sixth build |
 | partition DRC, LVS, antennas, routing, electrical | clean | all pass; the base's DRC with the kit's extra rules (4.3 h), the ECO's with the main rules | partition whole runs, sixth build |
 | partition utilization, final database | 52% | 51.9% on the 1,440 x 2,540.16 um outline | `make checks` on the sixth build |
-| IR drop, each level | 1.5% | partition 0.09%, top base 0.21% (2.52 mV) | whole sign-off runs |
-| top setup and hold, func and shift, slow and fast | 0 ns | base +0.121 ns (func, slow) and -0.004 ns (fast, 1 endpoint); ECO: see Status | `signoff run signoff/voltri_lag.toml --record`, runs/voltri_lag_route_6.rst |
-| top slew, capacitance and fanout | Liberty | base: slew and capacitance pass, fanout 32 at the first `axil_clk` buffer; ECO: see Status | top whole runs |
-| top routing, antennas, LVS, DRC | clean | base: all pass, router 0 violations | top base whole run |
+| IR drop, each level | 1.5% | partition 0.09%, top 0.21% | whole sign-off runs |
+| top setup and hold, func and shift, slow and fast | 0 ns | ECO +0.114 ns (func, slow) and +0.029 ns (fast), slack check 39 of 39; base +0.121 and -0.004 ns (1 endpoint) | whole runs of the top ECO and base, runs/voltri_lag_route_6.rst |
+| top slew, capacitance, fanout, port buffers | Liberty | ECO: electrical 19 of 19; base: fanout 32 at the first `axil_clk` buffer and 15 outputs without a port buffer | top whole runs |
+| top routing, antennas, LVS, DRC | clean | ECO and base: all pass (DRC with the kit's main rules), router 0 violations | top ECO whole run; `--only drc,lvs` on the base's rewritten GDS |
 | H-tree on Metal5 and TopMetal1 | pin stubs only below | 28 of 28 nets, 16,001 um on Metal5 and TopMetal1, 32.7 um below in 65 pin stubs, on the routed base and ECO | `make top-clock-layers`, runs/voltri_lag_route_6.rst |
 | tap spread, insertion | 120 ps, 5.1 ns | 3 ps, 4.735 ns | `make flat-timing` on the sixth build's ECO databases, runs/flat/eco |
 | flat skew | 0.8 ns | fails: -0.916 ns on timed paths and 1.131 ns of arrival spread, both from the `axil_clk` registers (open); the SRAM clock pins no longer widen the spread | `make flat-timing`, runs/flat/eco/func_slow.txt |
@@ -70,11 +74,15 @@ no router violation in 60 minutes, where the fifth stalled. The access
 groups' port stages now have the whole outer channel, and the receive
 ports have no port buffers. The core's root takes the trunk's end and its
 tree a buffer every 200 um, so its registers arrive with the partitions'
-(+0.018 ns flat). The drawn H-tree stays out of the antenna repair. Its
-base passes routing, antennas, LVS, DRC and setup. It misses hold by 4 ps
+(+0.018 ns flat). The drawn H-tree stays out of the antenna repair. The
+base passes routing, antennas, LVS, DRC and setup, and misses hold by 4 ps
 on one scan path, a fanout of 32 at the first `axil_clk` buffer and a port
 buffer on 15 `rx_ready` outputs, the last two caused by this build's own
-changes and repaired by the top ECO's last step (`eco_drivers.tcl`).
+changes. The top ECO repairs all three (its last step, `eco_drivers.tcl`)
+and gives SIGNOFF PASS with 31 checks. The top's GDS now merges a copy of
+the table SRAM's layout with its own cell names, since the kit's two SRAMs
+share cell names with other contents and the merge had added one to the
+other (found by `make handoff`'s merge check, which now passes).
 
 Flat timing of the sixth build passes setup and hold in both modes at both
 corners, tap spread and insertion, and fails on skew. The four delay cells
