@@ -131,9 +131,10 @@ $(TOP_SRAM_GDS): $(TOP_ROOT)/flow/voltri_lag/sram_gds.py
 
 # Clock balance and hold ECO on the routed top, in a variant of its own so
 # that the base results stay as they are. It reads the top's sign-off
-# extraction, so that run comes first. The hold ECO at the fast corner
-# alone follows, one session for each mode, on the extraction that the
-# flow's report step makes of the clock ECO, and then the nets that its
+# extraction, so that run comes first. The clock gates' root is sized next,
+# in a session with the shift constraints alone (eco_gates.tcl). The hold
+# ECO at the fast corner alone follows, one session for each mode, on the
+# extraction that the flow's report step makes of that, and then the nets that its
 # routing left with violations are routed again. The roots' delays are then
 # sized once more on the extraction of the routed ECO. Last, every output
 # whose net also feeds logic gets a buffer, and a clock driver over the
@@ -144,7 +145,7 @@ TOP_ECO = $(TOP_WORK)/results/ihp-sg13g2/voltri_lag/eco
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/voltri_lag/eco
 TOP_BASE_PARASITICS ?= $(TOP_ROOT)/build/signoff/voltri_lag/parasitics
 TOP_ECO_STEP = $(TOP_ECO)/top-eco.stamp $(TOP_RESULTS)/final.stamp \
-	$(addprefix $(TOP_ROOT)/flow/voltri_lag/,eco_clock.tcl eco_hold.tcl eco_drc.tcl eco_balance.tcl eco_drivers.tcl) \
+	$(addprefix $(TOP_ROOT)/flow/voltri_lag/,eco_clock.tcl eco_gates.tcl eco_hold.tcl eco_drc.tcl eco_balance.tcl eco_drivers.tcl) \
 	$(wildcard $(TOP_BASE_PARASITICS)/*.spef)
 
 .PHONY: top-eco top-eco-run
@@ -156,6 +157,10 @@ top-eco-run: flow-home $(TOP_SRAM_GDS)
 		RUN_LOG_NAME_STEM=6_0_eco_clock ECO_BASE_RESULTS=$(TOP_RESULTS) ECO_BASE_REPORTS=$(TOP_REPORTS) \
 		ECO_PARASITICS=$(TOP_BASE_PARASITICS)
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=eco CORNERS=slow run RUN_SCRIPT=$(TOP_ROOT)/flow/voltri_lag/eco_gates.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_gates ECO_GATES_INPUT=$(TOP_ECO)/6_final.odb \
+		ECO_GATES_SPEF=$(TOP_ECO)/6_final.spef ECO_GATES_OUTPUT=$(TOP_ECO)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=eco CORNERS=fast run RUN_SCRIPT=$(TOP_ROOT)/flow/voltri_lag/eco_hold.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_hold_func ECO_HOLD_MODE=func ECO_HOLD_ROUTE=0 \
