@@ -32,21 +32,10 @@
     "sync": false
   },
   "bench": {
-    "top": "voltri_lag_tb",
+    "top": "voltri_group_tb",
     "files": [
-      "rtl/common/voltri_sram_256x16.sv",
-      "rtl/top/vl_axil_slave.sv",
-      "rtl/top/vl_clock_reset.sv",
-      "rtl/top/vl_credit_decoder.sv",
-      "rtl/top/vl_frame_arbiter.sv",
-      "rtl/top/vl_group_port.sv",
-      "rtl/top/vl_member_egress.sv",
-      "rtl/top/vl_member_fifo.sv",
-      "rtl/top/vl_member_table.sv",
-      "rtl/top/vl_regs.sv",
-      "rtl/top/voltri_lag.sv",
       "tb/voltri_tb_pkg.sv",
-      "tb/voltri_lag_tb.sv"
+      "tb/voltri_group_tb.sv"
     ],
     "inc": [
       "tb"
@@ -55,17 +44,15 @@
       "tb/vectors"
     ],
     "seconds": 40,
-    "instance": "dut.u_group0",
     "plusargs": [
       "+test=smoke",
       "+test=workload",
-      "+test=failover",
       "+test=stall",
       "+test=credits",
       "+test=errors",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=table",
+      "+test=refusals",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]
