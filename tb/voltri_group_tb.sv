@@ -190,8 +190,7 @@ module voltri_group_tb;
   task finish_run();
     repeat (20) @(negedge clk);
     finished = 1;
-    if (test_name == "workload") $display("FIGURE cycles %0d", cycle);
-    else $display("cycles %0d", cycle);
+    $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("test %s: no failures", test_name);
       $display("BENCH PASS");
@@ -402,6 +401,7 @@ module voltri_group_tb;
   longint      request_at [NUM_QUEUES];
   longint      last_done_at;
   longint      requests, refusals;
+  longint      refusal_count [NUM_QUEUES];
   int          grant_queues [$];    // queue of every grant, in order
 
   // The request names no queue, so the bench finds the queue whose head
@@ -463,6 +463,7 @@ module voltri_group_tb;
       if (!grant) begin
         refused_at[q] = cycle;
         refusals++;
+        refusal_count[q]++;
         return;
       end
       void'(queue_list[q].pop_front());
@@ -1014,6 +1015,7 @@ module voltri_group_tb;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       refused_at[q] = -1;
       request_at[q] = -1;
+      refusal_count[q] = 0;
     end
     discard_of.delete();
     match_due.delete();

@@ -259,6 +259,16 @@
         vl_frame f = send(p, list[i], len);
         if (f.cause == KEPT) give_queue_credit(f.queue, f.cells);
       end
+      // frames whose last byte is hashed
+      for (int len = MIN_FRAME; len <= 64; len += 2) begin
+        vl_flow flow = header_flow(p, KIND_IPV6, 1);
+        vl_frame f = send(p, flow, len);
+        give_queue_credit(f.queue, f.cells);
+        flow = header_flow(p, KIND_IPV4, len % 4 == 0);
+        flow.ihl = (len % 4 == 0) ? 10 : 11;
+        f = send(p, flow, len);
+        give_queue_credit(f.queue, f.cells);
+      end
       // one drop on every port, for the counter clears below
       void'(send(p, list[0], 40));
     end
@@ -753,24 +763,27 @@
   task test_refusals();
     vl_frame list[$], first;
     vl_flow flows [NUM_PORTS];
-    longint refused_before, refused_cycle;
+    longint refused_before [NUM_QUEUES];
+    longint refused_cycle;
     configure_ports(12'h400);
     for (int p = 0; p < NUM_PORTS; p++) flows[p] = raw_flow(p, p, 3);
 
+    // Every queue is retried 64 cycles after its refusal, or a few more, so
+    // each of the eight must be refused at least seven times.
     note("every request refused for 600 cycles");
     hold_grants = 1;
     for (int p = 0; p < NUM_PORTS; p++)
-      for (int i = 0; i < 3; i++) begin
-        vl_frame f = send(p, flows[p], MIN_FRAME + 60 * i);
-        give_queue_credit(f.queue, f.cells);
-        list.push_back(f);
+      for (int tc = 0; tc < NUM_TC; tc++) begin
+        vl_flow flow = class_flow(p, tc);
+        for (int i = 0; i < 2; i++) list.push_back(send(p, flow, MIN_FRAME + 60 * i));
       end
+    foreach (list[i]) give_queue_credit(list[i].queue, list[i].cells);
     wait_arrived(list);
-    refused_before = refusals;
+    for (int q = 0; q < NUM_QUEUES; q++) refused_before[q] = refusal_count[q];
     run_cycles(600);
-    // Four queues, each retried every 64 cycles or a few more
-    if (refusals - refused_before < 4 * 600 / 80)
-      fail($sformatf("%0d refusals in 600 cycles of four blocked queues", refusals - refused_before));
+    for (int q = 0; q < NUM_QUEUES; q++)
+      if (refusal_count[q] - refused_before[q] < 7)
+        fail($sformatf("queue %0d was refused %0d times in 600 cycles", q, refusal_count[q] - refused_before[q]));
     hold_grants = 0;
     wait_frames(list, 3000);
     wait_idle();
