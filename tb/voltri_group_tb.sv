@@ -400,6 +400,8 @@ module voltri_group_tb;
   longint      refused_at [NUM_QUEUES];
   longint      request_at [NUM_QUEUES];
   longint      last_done_at;
+  longint      last_discard_at;
+  bit          meet_give_back;
   longint      requests, refusals;
   longint      refusal_count [NUM_QUEUES];
   int          grant_queues [$];    // queue of every grant, in order
@@ -444,7 +446,10 @@ module voltri_group_tb;
     rsp_valid = 1'b0;
     rsp_grant = 1'($urandom);
     rsp_member = 2'($urandom);
-    if (!outstanding || cycle < response_at) return;
+    if (!outstanding) return;
+    // A grant two cycles after a discard's completion meets its give-back
+    // at the partition's credit adder.
+    if (cycle < response_at && !(meet_give_back && cycle == last_discard_at + 2)) return;
     begin
       vl_frame f = request_frame;
       int q = request_queue;
@@ -573,6 +578,7 @@ module voltri_group_tb;
         frame_left(f);
         if (discard_of.exists(f.number)) begin
           done_discard[m] = 1'b1;
+          last_discard_at = cycle;
           discard_of.delete(f.number);
           frames_discarded++;
           if (credit_known[f.queue]) credit[f.queue] = (credit[f.queue] + f.cells > CREDIT_MAX) ? CREDIT_MAX
@@ -1131,6 +1137,8 @@ module voltri_group_tb;
     credits_start = 0;
     ready_before = '0;
     last_done_at = 0;
+    last_discard_at = -10;
+    meet_give_back = 0;
     requests = 0;
     refusals = 0;
     frames_delivered = 0;

@@ -815,9 +815,10 @@
 
     note("discarded frames give their cells back to their queues");
     member_flows(1);
-    discard_pct = 30;
-    latency_min = 2;
-    latency_max = 20;
+    discard_pct = 50;
+    latency_min = 1;
+    latency_max = 8;
+    meet_give_back = 1;
     refuse_pct = 15;
     traffic_on = 1;
     run_cycles(1500);
@@ -947,7 +948,7 @@
     latency_min = 1;
     latency_max = 30;
     refuse_pct = 10;
-    discard_pct = 5;
+    discard_pct = 20;
     traffic_on = 1;
     for (int round = 0; round < 8; round++) begin
       for (int m = 0; m < NUM_MEMBERS; m++) mac_ready_pct[m] = int'($urandom_range(0, 4)) * 25;
