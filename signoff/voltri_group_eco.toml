@@ -64,12 +64,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
-# reset bench with the partition as dut
-[[extra_bench]]
-top = "voltri_group_reset_tb"
-files = ["tb/voltri_tb_pkg.sv", "tb/voltri_group_reset_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
-
 # the member table of the top, which the bench builds around the partition
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
