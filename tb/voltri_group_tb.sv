@@ -1150,6 +1150,7 @@ module voltri_group_tb;
       port_idle[p] = 100;
       port_seen_idle[p] = 0;
       port_start_at[p] = 0;
+      flow_turn[p] = 0;
     end
     for (int m = 0; m < NUM_MEMBERS; m++) begin
       mac_ready_pct[m] = 100;

@@ -846,39 +846,38 @@
   endtask
 
   task test_reset();
-    int lane_busy = seed % NUM_MEMBERS;
-    int lane_after = (seed + 1) % NUM_MEMBERS;
-    int port_busy = seed % NUM_PORTS;
-    int port_after = (seed + 2) % NUM_PORTS;
+    int busy_lane = seed % NUM_MEMBERS;
+    int later_lane = (seed + 1) % NUM_MEMBERS;
+    int busy_port = seed % NUM_PORTS;
+    int later_port = (seed + 2) % NUM_PORTS;
     int wait_cycles = 0;
     vl_frame frame, list[$];
 
     note("reset with a lane busy");
-    frame_to_lane(port_busy, 12'h5A0 + 12'(seed), 400, lane_busy, frame);
-    while (lane_frames[lane_busy].size() == 0 || lane_word[lane_busy] < 24) begin
+    frame_to_lane(busy_port, 12'h5A0 + 12'(seed), 400, busy_lane, frame);
+    while (lane_frames[busy_lane].size() == 0 || lane_word[busy_lane] < 24) begin
       @(negedge clk);
       if (++wait_cycles > 1000) begin
-        fail($sformatf("lane %0d sent %0d words of %0d (%s, %0d requests, credit %0d)", lane_busy,
-                       lane_word[lane_busy], frame.words, frame.state.name(), requests, credit[frame.queue]));
+        fail($sformatf("lane %0d sent %0d words of %0d", busy_lane, lane_word[busy_lane], frame.words));
         break;
       end
     end
-    if (eg_valid[lane_busy] !== 1'b1 || eg_data[32*lane_busy +: 32] === '0)
-      fail($sformatf("lane %0d not busy when rst_n fell: eg_valid %b, eg_data %h", lane_busy,
-                     eg_valid[lane_busy], eg_data[32*lane_busy +: 32]));
-    note($sformatf("rst_n falls with lane %0d at word %0d of %0d, eg_data %h", lane_busy, lane_word[lane_busy],
-                   frame.words, eg_data[32*lane_busy +: 32]));
+    if (eg_valid[busy_lane] !== 1'b1 || eg_data[32*busy_lane +: 32] === '0)
+      fail($sformatf("lane %0d not busy when rst_n fell: eg_valid %b, eg_data %h", busy_lane,
+                     eg_valid[busy_lane], eg_data[32*busy_lane +: 32]));
+    note($sformatf("rst_n falls with lane %0d at word %0d of %0d, eg_data %h", busy_lane, lane_word[busy_lane],
+                   frame.words, eg_data[32*busy_lane +: 32]));
     reset_on();
     run_cycles(7);
     reset_off();
     run_cycles(20);
 
-    reg_check(PR_ECID + port_busy, 32'h0, "ECID after reset");
+    reg_check(PR_ECID + busy_port, 32'h0, "ECID after reset");
     reg_check(PR_FREE_CELLS, 32'(NUM_CELLS), "FREE_CELLS after reset");
     check_config("after reset");
 
     note("a whole frame after reset");
-    frame_to_lane(port_after, 12'h3C0 + 12'(seed), 100, lane_after, frame);
+    frame_to_lane(later_port, 12'h3C0 + 12'(seed), 100, later_lane, frame);
     list = '{frame};
     wait_frames(list, 400);
     wait_idle();
