@@ -90,6 +90,42 @@ instance is inside ``voltri_reset_sync`` in the top, with ``rst_n`` tied to
 1, so no input reaches its reset arm (2 points). The top level already
 leaves these points out as code that a constant switches off.
 
+Bench of the partition
+----------------------
+
+The partition's design file now names its own bench, tb/voltri_group_tb.sv,
+whose ``dut`` is ``voltri_group`` (run record "Mutants of voltri_group and
+voltri_lag", section "Bench of the partition"). Alone it reaches every line
+and branch of the partition, 1,037 lines and 359 branches. Two branches came
+last. The ``else`` of the give-back register in ``vg_buffer_reader``, where a
+give-back waits for a cycle without a grant, is reached by timing some
+grants of the ``refusals`` run two cycles after a discarded frame's
+completion. The ``test_mode`` arms of the partition's reset multiplexers are
+reached by the reset in test mode of the ``reset`` runs.
+
+The check itself fails on one item. The exclusion of ``voltri_sync`` in
+signoff/voltri_group.toml now matches no point, because the partition's
+bench builds no top and so has no instance of ``voltri_sync``, and an
+exclusion must match something. The exclusion stands in
+signoff/voltri_group.toml and signoff/voltri_group_eco.toml until it is
+removed there. The figures come from this run::
+
+    signoff run signoff/voltri_group.toml --only coverage --out build/so-cov-4 -j 3
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - lines
+     - 100% (1,037 of 1,037)
+   * - branches
+     - 100% (359 of 359)
+   * - exclusion ``voltri_sync``
+     - fails, matches 0 points
+
+The run took 27 s, most of it the coverage build.
+
 Run times
 ---------
 

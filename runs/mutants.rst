@@ -317,6 +317,112 @@ four survivors within the check's time would also do it, since a proved
 mutant is replaced. The top has no extra bench, so its figures bind at a
 release as they stand.
 
+Bench of the partition
+----------------------
+
+The partition now has a bench of its own, tb/voltri_group_tb.sv with its
+tests in tb/voltri_group_tests.svh, and it is the bench of
+designs/voltri_group.json. Its ``dut`` is ``voltri_group`` itself, and the
+bench plays the top's side of every partition port as Interface of
+VOLTRI-LAG describes it (sections "Partition ports", "Partition registers",
+"Credit return", "Scheduling" and "Buffer"). It answers each request with a
+grant or a refusal, never lets a partition have more than three frames in
+flight on one member, keeps an eight-word slot for each egress lane with one
+word credit returned for each word that leaves it, and sends the
+completions, some of them as discards. Every word on a lane is compared with
+the tagged frame in grant order. A request must match the head frame of a
+queue and fit its credit, a refused queue must not be asked for again within
+64 cycles unless a completion came in between, ``crd_match`` must follow
+each credit word by exactly two cycles, and every output must be 0 from the
+first edge with ``rst_n`` low. At the end of each run the counters, free
+cells, queue cells and credits are read over the configuration bus and
+compared with the bench's model. A request does not name its queue, so the
+bench keeps the bucket and word count of waiting frames distinct between
+queues, and lengthens a frame by a word when they would clash.
+
+The two runs of the reset bench are now the runs ``reset`` with seeds 1 and
+2, and they catch mutant 16 on their own. The ``[[extra_bench]]`` entries of
+signoff/voltri_group.toml and signoff/voltri_group_eco.toml and
+tb/voltri_group_reset_tb.sv are removed, so the figures below are also
+those that bind at a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - cycles
+   * - ``smoke``
+     - register map, the 86 reference cases, IP headers on every port,
+       frames that end on a hashed byte, counters cleared by a write
+     - 7,941
+   * - ``workload``
+     - all four ports at line rate with mixed frames of both classes, all
+       four lanes busy
+     - 6,817
+   * - ``stall``
+     - traffic while lane 2, then lanes 0 and 3, take no words
+     - 7,108
+   * - ``credits``
+     - weighted round robin at weights 3 and 1, 0 and 2, 15 and 1, head of
+       line, credit matches and saturation
+     - 6,725
+   * - ``errors``
+     - every drop cause, queue caps, a full buffer, the cell sweep of
+       mutant 24
+     - 26,633
+   * - ``refusals``
+     - every request refused for 600 cycles, a completion ending a wait,
+       discards with their give-back
+     - 5,061
+   * - ``reset``, seeds 1 and 2
+     - outputs in reset at power-on and with a lane busy, a reset in test
+       mode with traffic running
+     - 3,252 and 2,550
+   * - ``random``, seeds 1 and 2
+     - random configuration, frames, refusals, discards and lane stalls
+     - 13,204 and 12,961
+
+The ten runs take 92,252 cycles and 1.6 s of simulation in all, the longest
+(``errors``) 0.3 to 0.5 s, and every run prints its length as ``FIGURE
+cycles``, the ``workload`` run's being the figure. The first mutants run of the new bench caught 25 of
+30 and 19 of 20. Its survivor 14 leaves the last byte out of port 1's bucket
+when that byte is hashed, and ``smoke`` now sends on every port IPv4 and
+tagged IPv6 frames of 60 to 64 bytes, most of them ending on a port number. Control
+survivor 107 stops one queue's refusal timer, so that only a completion
+unblocks the queue, and ``refusals`` now refuses all eight queues and asks
+that each is retried at least seven times in 600 cycles. The figures come
+from these runs::
+
+    signoff run signoff/voltri_group.toml --only design,bench --out build/so-bench-3 -j 3
+    signoff run signoff/voltri_group.toml --only mutants --out build/so-mut-4 -j 3
+    signoff run signoff/voltri_group.toml --only coverage --out build/so-cov-4 -j 3
+    signoff run signoff/voltri_group_eco.toml --only gatesim --out build/so-gates -j 3
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - 10 of 10 runs pass
+   * - mutants, all
+     - 26 of 30 (86.7%), survivors 10, 20, 23 and 30
+   * - mutants, control
+     - 20 of 20
+   * - coverage
+     - 1,037 of 1,037 lines, 359 of 359 branches
+   * - gatesim (ECO netlists)
+     - 20 of 20 pass
+
+Mutants 15 and 96 were proved equivalent and replaced, as before. The four
+survivors are those of the table below, whose reasons hold at the
+partition's ports as well, so no partition bench can catch them.
+
+The gate-level check runs the same bench on the ECO's synthesized and final
+netlists, from three random starts and from all ones, and all ten runs pass
+on both. It took 236 s.
+
 Survivors left
 --------------
 
