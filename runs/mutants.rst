@@ -385,11 +385,11 @@ those that bind at a release.
 
 The ten runs take 92,252 cycles and 1.6 s of simulation in all, the longest
 (``errors``) 0.3 to 0.5 s, and every run prints its length as ``FIGURE
-cycles``, the ``workload`` run's being the figure. The first mutants run of the new bench caught 25 of
-30 and 19 of 20. Its survivor 14 leaves the last byte out of port 1's bucket
+cycles``, the ``workload`` run's being the figure. The first mutants run
+of the new bench caught 25 of 30 and 19 of 20. Its survivor 14 leaves the last byte out of port 1's bucket
 when that byte is hashed, and ``smoke`` now sends on every port IPv4 and
-tagged IPv6 frames of 60 to 64 bytes, most of them ending on a port number. Control
-survivor 107 stops one queue's refusal timer, so that only a completion
+tagged IPv6 frames of 60 to 64 bytes, most of them ending on a port
+number. Control survivor 107 stops one queue's refusal timer, so that only a completion
 unblocks the queue, and ``refusals`` now refuses all eight queues and asks
 that each is retried at least seven times in 600 cycles. The figures come
 from these runs::
@@ -422,6 +422,16 @@ partition's ports as well, so no partition bench can catch them.
 The gate-level check runs the same bench on the ECO's synthesized and final
 netlists, from three random starts and from all ones, and all ten runs pass
 on both. It took 236 s.
+
+The coverage run above failed on one item alone: the exclusion of
+``voltri_sync``'s reset arm matched no point, since the partition's bench
+builds no top and so no instance of that module. The exclusion and the
+entry of the top's table SRAM, which only the top-level bench needed, are
+removed from both partition configurations. With them gone, the function
+checks of the partition pass together (``signoff run
+signoff/voltri_group.toml -j 3 --only lock,design,bench,mutants,coverage
+--out build/so-s7-gfunc``): lock, design, coverage (3 of 3 items), bench
+(13 of 13) and mutants (26 of 30, 20 of 20), with bench_cycles 6,817.
 
 Survivors left
 --------------

@@ -1,5 +1,5 @@
 name,figure,value
-voltri_group,bench_cycles,6135
+voltri_group,bench_cycles,6817
 voltri_group,bench_failover_return_cycles,2230
 voltri_group,bench_ingress_accept_pct,100
 voltri_group,bench_stall_words_per_cycle_pct,100
@@ -11,12 +11,12 @@ voltri_group,excepted_endpoints,0
 voltri_group,exceptions,2
 voltri_group,hold_slack_ns,0.007641
 voltri_group,period_ns,8
-voltri_group,power_mw,51.5453
+voltri_group,power_mw,58.6498
 voltri_group,setup_slack_ns,0.225409
 voltri_group,synth_cells,108340
 voltri_group,timed_endpoints,47532
 voltri_group,wire_length_um,3.80304e+06
-voltri_group_eco,bench_cycles,6135
+voltri_group_eco,bench_cycles,6817
 voltri_group_eco,bench_failover_return_cycles,2230
 voltri_group_eco,bench_ingress_accept_pct,100
 voltri_group_eco,bench_stall_words_per_cycle_pct,100
@@ -28,7 +28,7 @@ voltri_group_eco,excepted_endpoints,0
 voltri_group_eco,exceptions,2
 voltri_group_eco,hold_slack_ns,0.044648
 voltri_group_eco,period_ns,8
-voltri_group_eco,power_mw,51.5454
+voltri_group_eco,power_mw,58.6872
 voltri_group_eco,setup_slack_ns,0.225339
 voltri_group_eco,synth_cells,108340
 voltri_group_eco,timed_endpoints,47532

@@ -63,16 +63,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
-
-# the member table of the top, which the bench builds around the partition
-[[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-
-# voltri_sync is in the partition's file list but has no instance in the
-# partition. Its only instance (u_sync in voltri_reset_sync, in the top's
-# vl_clock_reset) ties rst_n to 1, so no input reaches the reset arm. The top
-# level's run counts the same lines as code that a constant switches off.
-[[coverage.exclude]]
-module = "voltri_sync"
-text = ["if (!rst_n)"]
-reason = "reset arm of a synchronizer whose only instance ties rst_n to 1, and which the partition does not instantiate"

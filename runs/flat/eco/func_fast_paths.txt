@@ -42,12 +42,12 @@ hold through a partition pin
     0.112  u_group0 top      u_group0/u_regs.cfg_ready$_DFF_PN0_/Q -> gen_group[0].u_port/top_cfg_ready$_DFF_PN0_/D
     0.159  top      u_group0 gen_group[0].u_port/group_crd_ecid[1]$_DFF_P_/Q -> u_group0/crd_ecid_q[1]$_DFF_P_/D
     0.168  top      u_group0 gen_group[0].u_port/group_crd_ecid[0]$_DFF_P_/Q -> u_group0/crd_ecid_q[0]$_DFF_P_/D
-    0.179  u_group2 top      u_group2/u_reader.eg_valid[1]$_DFF_PN0_/Q -> gen_group[2].u_port/top_eg_valid[1]$_DFF_PN0_/D
     0.179  top      u_group3 gen_group[3].u_port/group_rx_data[23]$_DFF_P_/Q -> u_group3/rx_data_q[23]$_DFF_P_/D
+    0.179  u_group2 top      u_group2/u_reader.eg_valid[1]$_DFF_PN0_/Q -> gen_group[2].u_port/top_eg_valid[1]$_DFF_PN0_/D
     0.180  top      u_group3 gen_group[3].u_port/group_crd_ecid[1]$_DFF_P_/Q -> u_group3/crd_ecid_q[1]$_DFF_P_/D
     0.183  top      u_group3 gen_group[3].u_port/group_crd_ecid[10]$_DFF_P_/Q -> u_group3/crd_ecid_q[10]$_DFF_P_/D
     0.185  top      u_group1 gen_group[1].u_port/group_crd_ecid[10]$_DFF_P_/Q -> u_group1/crd_ecid_q[10]$_DFF_P_/D
-    0.187  top      u_group3 gen_group[3].u_port/group_rx_data[7]$_DFF_P_/Q -> u_group3/rx_data_q[7]$_DFF_P_/D
+    0.185  top      u_group3 gen_group[3].u_port/group_rx_data[7]$_DFF_P_/Q -> u_group3/rx_data_q[7]$_DFF_P_/D
     0.188  top      u_group3 gen_group[3].u_port/group_rx_data[6]$_DFF_P_/Q -> u_group3/rx_data_q[6]$_DFF_P_/D
 
 hold between the spine and each partition's port registers, worst of each direction
@@ -55,7 +55,7 @@ hold between the spine and each partition's port registers, worst of each direct
     0.112  u_group0 top      u_group0/u_regs.cfg_ready$_DFF_PN0_/Q -> gen_group[0].u_port/top_cfg_ready$_DFF_PN0_/D
     0.185  top      u_group1 gen_group[1].u_port/group_crd_ecid[10]$_DFF_P_/Q -> u_group1/crd_ecid_q[10]$_DFF_P_/D
     0.193  u_group1 top      u_group1/u_reader.eg_data[31]$_DFFE_PN0P_/Q -> gen_group[1].u_port/top_eg_data[31]$_DFF_P_/D
-    0.198  top      u_group2 gen_group[2].u_port/group_rx_data[6]$_DFF_P_/Q -> u_group2/rx_data_q[6]$_DFF_P_/D
+    0.198  top      u_group2 gen_group[2].u_port/group_rx_data[7]$_DFF_P_/Q -> u_group2/rx_data_q[7]$_DFF_P_/D
     0.179  u_group2 top      u_group2/u_reader.eg_valid[1]$_DFF_PN0_/Q -> gen_group[2].u_port/top_eg_valid[1]$_DFF_PN0_/D
     0.179  top      u_group3 gen_group[3].u_port/group_rx_data[23]$_DFF_P_/Q -> u_group3/rx_data_q[23]$_DFF_P_/D
     0.224  u_group3 top      u_group3/u_reader.eg_bytes[1]$_DFFE_PN0P_/Q -> gen_group[3].u_port/top_eg_bytes[1]$_DFF_P_/D
@@ -90,20 +90,20 @@ worst slack through each port group (level, group, direction, pins, setup, hold 
   partition rsp_valid          input     4     6.572     0.354
   partition rst_n              input     4     5.894     0.478
   partition rx_data            input   128     6.855     0.179
-  partition rx_error           input    16     6.969     0.341
+  partition rx_error           input    16     6.970     0.341
   partition rx_last            input    16     6.871     0.368
-  partition rx_ready           output   16     6.760     0.421
-  partition rx_valid           input    16     6.971     0.347
+  partition rx_ready           output   16     6.758     0.421
+  partition rx_valid           input    16     6.963     0.348
   partition scan_en            input     4      none      none
   partition scan_in            input    16     2.311     0.455
   partition scan_out           output   16      none      none
   partition test_mode          input     4      none      none
   top       aclk_phase         output    1     3.414     0.247
-  top       ag*_rx_data        input   128     3.171     0.387
-  top       ag*_rx_error       input    16     3.202     0.412
+  top       ag*_rx_data        input   128     3.171     0.381
+  top       ag*_rx_error       input    16     3.201     0.410
   top       ag*_rx_last        input    16     3.197     0.406
-  top       ag*_rx_ready       output   16     3.783     0.109
-  top       ag*_rx_valid       input    16     3.204     0.387
+  top       ag*_rx_ready       output   16     3.783     0.110
+  top       ag*_rx_valid       input    16     3.204     0.381
   top       axil_araddr        input    16     5.596     0.839
   top       axil_arready       output    1     6.714     0.167
   top       axil_arvalid       input     1     4.979     0.979

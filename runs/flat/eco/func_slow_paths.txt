@@ -89,21 +89,21 @@ worst slack through each port group (level, group, direction, pins, setup, hold 
   partition rsp_member         input     8     5.497     1.325
   partition rsp_valid          input     4     4.314     1.276
   partition rst_n              input     4     2.543     1.556
-  partition rx_data            input   128     5.317     0.790
-  partition rx_error           input    16     5.622     1.105
+  partition rx_data            input   128     5.323     0.789
+  partition rx_error           input    16     5.616     1.115
   partition rx_last            input    16     5.297     1.137
-  partition rx_ready           output   16     5.303     1.063
-  partition rx_valid           input    16     5.616     1.142
+  partition rx_ready           output   16     5.298     1.062
+  partition rx_valid           input    16     5.600     1.153
   partition scan_en            input     4      none      none
   partition scan_in            input    16     0.333     1.386
   partition scan_out           output   16      none      none
   partition test_mode          input     4      none      none
   top       aclk_phase         output    1     2.851     0.724
-  top       ag*_rx_data        input   128     1.854     0.860
-  top       ag*_rx_error       input    16     1.883     0.951
-  top       ag*_rx_last        input    16     1.906     0.923
-  top       ag*_rx_ready       output   16     3.094     0.485
-  top       ag*_rx_valid       input    16     1.928     0.860
+  top       ag*_rx_data        input   128     1.854     0.848
+  top       ag*_rx_error       input    16     1.882     0.948
+  top       ag*_rx_last        input    16     1.906     0.924
+  top       ag*_rx_ready       output   16     3.094     0.488
+  top       ag*_rx_valid       input    16     1.928     0.848
   top       axil_araddr        input    16     3.637     2.050
   top       axil_arready       output    1     6.337     0.498
   top       axil_arvalid       input     1     2.153     2.486

@@ -42,12 +42,12 @@ hold through a partition pin
     0.112  u_group0 top      u_group0/u_regs.cfg_ready$_DFF_PN0_/Q -> gen_group[0].u_port/top_cfg_ready$_DFF_PN0_/D
     0.159  top      u_group0 gen_group[0].u_port/group_crd_ecid[1]$_DFF_P_/Q -> u_group0/crd_ecid_q[1]$_DFF_P_/D
     0.168  top      u_group0 gen_group[0].u_port/group_crd_ecid[0]$_DFF_P_/Q -> u_group0/crd_ecid_q[0]$_DFF_P_/D
-    0.179  u_group2 top      u_group2/u_reader.eg_valid[1]$_DFF_PN0_/Q -> gen_group[2].u_port/top_eg_valid[1]$_DFF_PN0_/D
     0.179  top      u_group3 gen_group[3].u_port/group_rx_data[23]$_DFF_P_/Q -> u_group3/rx_data_q[23]$_DFF_P_/D
+    0.179  u_group2 top      u_group2/u_reader.eg_valid[1]$_DFF_PN0_/Q -> gen_group[2].u_port/top_eg_valid[1]$_DFF_PN0_/D
     0.180  top      u_group3 gen_group[3].u_port/group_crd_ecid[1]$_DFF_P_/Q -> u_group3/crd_ecid_q[1]$_DFF_P_/D
     0.183  top      u_group3 gen_group[3].u_port/group_crd_ecid[10]$_DFF_P_/Q -> u_group3/crd_ecid_q[10]$_DFF_P_/D
     0.185  top      u_group1 gen_group[1].u_port/group_crd_ecid[10]$_DFF_P_/Q -> u_group1/crd_ecid_q[10]$_DFF_P_/D
-    0.187  top      u_group3 gen_group[3].u_port/group_rx_data[7]$_DFF_P_/Q -> u_group3/rx_data_q[7]$_DFF_P_/D
+    0.185  top      u_group3 gen_group[3].u_port/group_rx_data[7]$_DFF_P_/Q -> u_group3/rx_data_q[7]$_DFF_P_/D
     0.188  top      u_group3 gen_group[3].u_port/group_rx_data[6]$_DFF_P_/Q -> u_group3/rx_data_q[6]$_DFF_P_/D
 
 hold between the spine and each partition's port registers, worst of each direction
@@ -55,7 +55,7 @@ hold between the spine and each partition's port registers, worst of each direct
     0.112  u_group0 top      u_group0/u_regs.cfg_ready$_DFF_PN0_/Q -> gen_group[0].u_port/top_cfg_ready$_DFF_PN0_/D
     0.185  top      u_group1 gen_group[1].u_port/group_crd_ecid[10]$_DFF_P_/Q -> u_group1/crd_ecid_q[10]$_DFF_P_/D
     0.193  u_group1 top      u_group1/u_reader.eg_data[31]$_DFFE_PN0P_/Q -> gen_group[1].u_port/top_eg_data[31]$_DFF_P_/D
-    0.198  top      u_group2 gen_group[2].u_port/group_rx_data[6]$_DFF_P_/Q -> u_group2/rx_data_q[6]$_DFF_P_/D
+    0.198  top      u_group2 gen_group[2].u_port/group_rx_data[7]$_DFF_P_/Q -> u_group2/rx_data_q[7]$_DFF_P_/D
     0.179  u_group2 top      u_group2/u_reader.eg_valid[1]$_DFF_PN0_/Q -> gen_group[2].u_port/top_eg_valid[1]$_DFF_PN0_/D
     0.179  top      u_group3 gen_group[3].u_port/group_rx_data[23]$_DFF_P_/Q -> u_group3/rx_data_q[23]$_DFF_P_/D
     0.224  u_group3 top      u_group3/u_reader.eg_bytes[1]$_DFFE_PN0P_/Q -> gen_group[3].u_port/top_eg_bytes[1]$_DFF_P_/D
@@ -90,50 +90,50 @@ worst slack through each port group (level, group, direction, pins, setup, hold 
   partition rsp_valid          input     4    38.572     0.354
   partition rst_n              input     4    17.537      none
   partition rx_data            input   128    38.855     0.179
-  partition rx_error           input    16    38.969     0.341
+  partition rx_error           input    16    38.970     0.341
   partition rx_last            input    16    38.871     0.368
-  partition rx_ready           output   16    38.760     0.421
-  partition rx_valid           input    16    38.971     0.347
+  partition rx_ready           output   16    38.758     0.421
+  partition rx_valid           input    16    38.963     0.348
   partition scan_en            input     4      none      none
-  partition scan_in            input    16    18.310     0.456
-  partition scan_out           output   16    18.654     0.506
+  partition scan_in            input    16    18.311     0.455
+  partition scan_out           output   16    18.653     0.507
   partition test_mode          input     4      none      none
-  top       aclk_phase         output    1    19.416     0.245
-  top       ag*_rx_data        input   128    18.770     0.389
-  top       ag*_rx_error       input    16    18.800     0.413
-  top       ag*_rx_last        input    16    18.795     0.407
-  top       ag*_rx_ready       output   16    19.385     0.108
-  top       ag*_rx_valid       input    16    18.802     0.389
-  top       axil_araddr        input    16    18.646     0.269
-  top       axil_arready       output    1    19.083     0.557
-  top       axil_arvalid       input     1    18.030     0.409
-  top       axil_awaddr        input    16    18.619     0.294
-  top       axil_awready       output    1    19.107     0.537
-  top       axil_awvalid       input     1    18.332     0.368
-  top       axil_bready        input     1    18.435     0.346
-  top       axil_bresp         output    2    19.096     0.547
-  top       axil_bvalid        output    1    19.112     0.535
-  top       axil_rdata         output   32    19.048     0.540
-  top       axil_rready        input     1    18.372     0.280
-  top       axil_rresp         output    2    19.075     0.563
-  top       axil_rvalid        output    1    19.112     0.535
-  top       axil_wdata         input    32    18.654     0.265
-  top       axil_wready        output    1    19.053     0.580
-  top       axil_wstrb         input     4    18.913     0.277
-  top       axil_wvalid        input     1    18.161     0.364
-  top       cr_data            input    32    19.045     0.094
-  top       cr_ready           output    1    19.524     0.153
-  top       cr_valid           input     1    19.043     0.275
+  top       aclk_phase         output    1    19.415     0.246
+  top       ag*_rx_data        input   128    18.771     0.381
+  top       ag*_rx_error       input    16    18.801     0.411
+  top       ag*_rx_last        input    16    18.796     0.407
+  top       ag*_rx_ready       output   16    19.383     0.110
+  top       ag*_rx_valid       input    16    18.803     0.381
+  top       axil_araddr        input    16    18.376     0.568
+  top       axil_arready       output    1    19.382     0.286
+  top       axil_arvalid       input     1    17.759     0.708
+  top       axil_awaddr        input    16    18.349     0.593
+  top       axil_awready       output    1    19.407     0.267
+  top       axil_awvalid       input     1    18.062     0.668
+  top       axil_bready        input     1    18.164     0.646
+  top       axil_bresp         output    2    19.396     0.276
+  top       axil_bvalid        output    1    19.412     0.264
+  top       axil_rdata         output   32    19.347     0.269
+  top       axil_rready        input     1    18.101     0.580
+  top       axil_rresp         output    2    19.375     0.293
+  top       axil_rvalid        output    1    19.411     0.264
+  top       axil_wdata         input    32    18.384     0.565
+  top       axil_wready        output    1    19.353     0.309
+  top       axil_wstrb         input     4    18.642     0.577
+  top       axil_wvalid        input     1    17.890     0.664
+  top       cr_data            input    32    19.046     0.093
+  top       cr_ready           output    1    19.523     0.154
+  top       cr_valid           input     1    19.044     0.274
   top       rst_axil_n         input     1    18.892      none
   top       rst_n              input     1    17.537      none
   top       scan_en            input     1      none      none
-  top       scan_in            input    20    18.310     0.083
-  top       scan_out           output   20    18.654     0.471
+  top       scan_in            input    20    18.311     0.082
+  top       scan_out           output   20    18.653     0.472
   top       test_mode          input     1      none      none
-  top       up*_tx_bytes       output    8    19.259     0.219
-  top       up*_tx_data        output  128    19.228     0.143
-  top       up*_tx_error       output    4    19.169     0.306
-  top       up*_tx_last        output    4    19.206     0.353
-  top       up*_tx_ready       input     4    18.182     0.244
-  top       up*_tx_valid       output    4    19.182     0.278
-  top       up_link_up         input     4    18.576     0.158
+  top       up*_tx_bytes       output    8    19.258     0.219
+  top       up*_tx_data        output  128    19.227     0.144
+  top       up*_tx_error       output    4    19.168     0.307
+  top       up*_tx_last        output    4    19.205     0.354
+  top       up*_tx_ready       input     4    18.183     0.243
+  top       up*_tx_valid       output    4    19.181     0.279
+  top       up_link_up         input     4    18.577     0.157

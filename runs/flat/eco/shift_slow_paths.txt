@@ -89,51 +89,51 @@ worst slack through each port group (level, group, direction, pins, setup, hold 
   partition rsp_member         input     8    37.497     1.325
   partition rsp_valid          input     4    36.314     1.276
   partition rst_n              input     4    13.788      none
-  partition rx_data            input   128    37.317     0.790
-  partition rx_error           input    16    37.622     1.105
+  partition rx_data            input   128    37.323     0.789
+  partition rx_error           input    16    37.616     1.115
   partition rx_last            input    16    37.297     1.137
-  partition rx_ready           output   16    37.303     1.063
-  partition rx_valid           input    16    37.616     1.143
+  partition rx_ready           output   16    37.298     1.063
+  partition rx_valid           input    16    37.600     1.153
   partition scan_en            input     4      none      none
-  partition scan_in            input    16    16.330     1.388
-  partition scan_out           output   16    16.939     1.449
+  partition scan_in            input    16    16.332     1.386
+  partition scan_out           output   16    16.937     1.451
   partition test_mode          input     4      none      none
-  top       aclk_phase         output    1    18.855     0.721
-  top       ag*_rx_data        input   128    17.451     0.863
-  top       ag*_rx_error       input    16    17.480     0.954
-  top       ag*_rx_last        input    16    17.503     0.926
-  top       ag*_rx_ready       output   16    18.697     0.482
-  top       ag*_rx_valid       input    16    17.524     0.863
-  top       axil_araddr        input    16    16.963     0.804
-  top       axil_arready       output    1    18.207     1.340
-  top       axil_arvalid       input     1    15.479     1.240
-  top       axil_awaddr        input    16    16.880     0.899
-  top       axil_awready       output    1    18.284     1.277
-  top       axil_awvalid       input     1    16.203     1.125
-  top       axil_bready        input     1    16.525     1.023
-  top       axil_bresp         output    2    18.256     1.301
-  top       axil_bvalid        output    1    18.291     1.272
-  top       axil_rdata         output   32    18.122     1.286
-  top       axil_rready        input     1    16.351     0.857
-  top       axil_rresp         output    2    18.188     1.355
-  top       axil_rvalid        output    1    18.291     1.272
-  top       axil_wdata         input    32    16.973     0.793
-  top       axil_wready        output    1    18.123     1.408
-  top       axil_wstrb         input     4    17.583     0.848
-  top       axil_wvalid        input     1    15.754     1.180
-  top       cr_data            input    32    18.005     0.398
-  top       cr_ready           output    1    19.101     0.520
-  top       cr_valid           input     1    17.865     0.886
+  top       aclk_phase         output    1    18.852     0.723
+  top       ag*_rx_data        input   128    17.454     0.849
+  top       ag*_rx_error       input    16    17.481     0.949
+  top       ag*_rx_last        input    16    17.506     0.925
+  top       ag*_rx_ready       output   16    18.695     0.488
+  top       ag*_rx_valid       input    16    17.527     0.849
+  top       axil_araddr        input    16    16.330     1.504
+  top       axil_arready       output    1    18.907     0.707
+  top       axil_arvalid       input     1    14.846     1.940
+  top       axil_awaddr        input    16    16.247     1.599
+  top       axil_awready       output    1    18.983     0.644
+  top       axil_awvalid       input     1    15.570     1.825
+  top       axil_bready        input     1    15.892     1.723
+  top       axil_bresp         output    2    18.956     0.667
+  top       axil_bvalid        output    1    18.991     0.639
+  top       axil_rdata         output   32    18.822     0.653
+  top       axil_rready        input     1    15.719     1.557
+  top       axil_rresp         output    2    18.888     0.722
+  top       axil_rvalid        output    1    18.991     0.639
+  top       axil_wdata         input    32    16.340     1.493
+  top       axil_wready        output    1    18.823     0.775
+  top       axil_wstrb         input     4    16.950     1.548
+  top       axil_wvalid        input     1    15.122     1.880
+  top       cr_data            input    32    18.007     0.395
+  top       cr_ready           output    1    19.099     0.522
+  top       cr_valid           input     1    17.867     0.883
   top       rst_axil_n         input     1    16.941      none
   top       rst_n              input     1    13.788      none
   top       scan_en            input     1      none      none
-  top       scan_in            input    20    16.330     0.226
-  top       scan_out           output   20    16.939     1.397
+  top       scan_in            input    20    16.332     0.223
+  top       scan_out           output   20    16.937     1.399
   top       test_mode          input     1      none      none
-  top       up*_tx_bytes       output    8    18.310     0.712
-  top       up*_tx_data        output  128    18.283     0.490
-  top       up*_tx_error       output    4    18.234     0.780
-  top       up*_tx_last        output    4    18.305     1.052
-  top       up*_tx_ready       input     4    16.110     0.570
-  top       up*_tx_valid       output    4    18.258     0.734
-  top       up_link_up         input     4    16.748     0.354
+  top       up*_tx_bytes       output    8    18.308     0.715
+  top       up*_tx_data        output  128    18.281     0.492
+  top       up*_tx_error       output    4    18.231     0.782
+  top       up*_tx_last        output    4    18.303     1.055
+  top       up*_tx_ready       input     4    16.112     0.568
+  top       up*_tx_valid       output    4    18.256     0.736
+  top       up_link_up         input     4    16.750     0.352
