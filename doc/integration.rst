@@ -150,7 +150,8 @@ its own for AXI4-Lite.
    * - tap of ``u_group0`` to ``u_group3``
      - 1.622, 1.625, 1.623, 1.626 ns
      -
-     - flat timing of the sixth build's ECO databases (runs/flat/eco, func, slow)
+     - flat timing of the seventh top ECO on the sixth partition ECO
+       (runs/flat/eco, func, slow)
    * - spread of the four taps
      - 0.003 ns
      - 0.120 ns
@@ -161,11 +162,11 @@ its own for AXI4-Lite.
      - the partition's ECO database on its sign-off extraction (``make
        group-abstract``)
    * - insertion, latest register
-     - 4.735 ns, an ``axil_clk`` register
+     - 4.221 ns, a partition port register in the top
      - 5.1 ns
-     - flat timing of the sixth build's ECO databases
+     - the same
    * - top registers against the partitions'
-     - 3.628 against 3.610 ns
+     - 3.614 against 3.610 ns
      - 0.1 ns apart
      - the same
    * - arrivals at fast, each partition's first and last flip-flop and SRAM
@@ -173,13 +174,12 @@ its own for AXI4-Lite.
      - taps at fast 0.706 to 0.708 ns; partition registers 0.777 to 0.992 ns
        from the tap at fast, their SRAM clock pins 0.872 to 0.893 ns
      -
-     - ``make htree-report`` on the sixth build's ECO databases
-       (runs/htree.txt)
+     - ``make htree-report`` on the seventh top ECO (runs/htree.txt)
 
-The partitions' SRAMs are now clocked with their capture flip-flops, and
-no longer widen the arrival spread. The ``axil_clk`` registers arrive up to
-1.1 ns after the rest, which fails the 0.8 ns skew limit and stands open
-(see Open items).
+The partitions' SRAMs are clocked with their capture flip-flops, and the
+delays ahead of the AXI clock gate are sized on the routed top's own
+extraction, so every flip-flop arrives within 0.642 ns of the others and
+the skew on timed paths is 0.434 ns, against the 0.8 ns limit.
 
 Both resets are asynchronous and active low. Inside, each passes a reset
 synchronizer on ``clk``, so both are asserted and released in step with
@@ -396,6 +396,10 @@ both modes.
 The worst slack columns come from flat timing of the sixth build's ECO
 databases (``make flat-timing``, runs/flat/eco/func_slow_paths.txt for
 setup at slow and func_fast_paths.txt for hold at fast, both in ``func``).
+Flat timing of the seventh top ECO moved no port group by more than 16 ps
+of setup or 8 ps of hold, and the columns keep the sixth build's figures,
+since the budgets count from the registers' mean arrival and move with
+it.
 There the worst path through any partition pin has +0.333 ns of setup and
 +0.302 ns of hold at slow. Each session writes the worst slack of every
 port group of both levels, so a new build refills these columns.

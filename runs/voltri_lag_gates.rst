@@ -76,5 +76,27 @@ Results
      - 3 ps
      - 3 ps
 
-The flat figures come from ``make flat-timing`` (runs/flat/eco), the top
-ECO's figures from its whole sign-off run, below.
+The flat figures come from ``make flat-timing`` (runs/flat/eco). On the
+sign-off extraction the gates' registers arrive at 3.831 ns at slow
+(``make htree-report``, runs/htree.txt), 0.3 ns later than the flow's own
+extraction gave in the ECO step, and 0.23 ns after the core's 3.604 ns. The
+step reads the flow's extraction because the sign-off run of the ECO comes
+after it, so that gap stays within the skew limit and is left as it is.
+
+Sign-off of the ECO (``signoff run signoff/voltri_lag_eco.toml -j 8
+--record``, runs/signoff/voltri_lag_eco.txt)::
+
+    PASS  slack        39 of 39 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  drc          3 of 3 items passed, 4171 s
+    PASS  lvs          11 of 11 items passed
+    SIGNOFF PASS voltri_lag_eco: 31 passed; not applicable: rebuilt, faults, record
+
+Setup is +0.114 ns and hold +0.029 ns, as before. The scan shift
+simulation of the flat netlist passes its 20 chains (``make
+scan-sim-top``, 5,098 cycles), the table SRAM's clock is unchanged (skew
+0.010 ns into it and 0.068 ns out of it at slow, read path +1.992 ns), the
+H-tree keeps 16,001 um on Metal5 and TopMetal1 with 32.7 um below in 65
+pin stubs (``make top-clock-layers``), and ``make checks`` gives the same
+utilization, channels, hold-buffer area (2.01%) and current density (0.51
+of the limit) as the sixth ECO.
