@@ -309,3 +309,25 @@ count of violations left; the kit's DRC deck is in the sign-off run.
      - 0
      - 945,645 um2 of cells
      - Routing of voltri_lag, sixth run
+   * - top eco 7
+     - voltri_lag
+     - 5d366e2
+     - GDS, sixth base with the clock gates' root sized in the ECO; whole sign-off run SIGNOFF PASS, 31 checks; flat timing passes every check (skew 0.642 ns spread, 0.434 ns on timed paths)
+     - +0.114 (sign-off)
+     - 0
+     - +0.029 (sign-off, fast)
+     - 
+     - 0
+     - 945,620 um2 of cells
+     - Clock gates' root in the top ECO
+   * - top base 7 (experiment)
+     - voltri_lag
+     - 5d366e2
+     - GDS in a build of its own from flow changes not landed (rx_ready port buffers kept, clock drivers split at the tree stage, hold margin at global route); router 0 violations
+     - -0.14 (estimate at global route)
+     - -0.49 (estimate)
+     - +0.06 (estimate at global route)
+     - 1,760 tiles at global route
+     - 0
+     - not read
+     - not written

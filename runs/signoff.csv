@@ -1,9 +1,5 @@
 name,figure,value
 voltri_group,bench_cycles,6817
-voltri_group,bench_failover_return_cycles,2230
-voltri_group,bench_ingress_accept_pct,100
-voltri_group,bench_stall_words_per_cycle_pct,100
-voltri_group,bench_uplink_words_per_cycle_pct,100
 voltri_group,cell_area_um2,1.26888e+06
 voltri_group,core_area_um2,3.61182e+06
 voltri_group,die_area_um2,3.65783e+06
@@ -17,10 +13,6 @@ voltri_group,synth_cells,108340
 voltri_group,timed_endpoints,47532
 voltri_group,wire_length_um,3.80304e+06
 voltri_group_eco,bench_cycles,6817
-voltri_group_eco,bench_failover_return_cycles,2230
-voltri_group_eco,bench_ingress_accept_pct,100
-voltri_group_eco,bench_stall_words_per_cycle_pct,100
-voltri_group_eco,bench_uplink_words_per_cycle_pct,100
 voltri_group_eco,cell_area_um2,1.26888e+06
 voltri_group_eco,core_area_um2,3.61182e+06
 voltri_group_eco,die_area_um2,3.65783e+06
