@@ -544,22 +544,10 @@ The following stand open, with the figures of the runs that found them:
    * - item
      - figure
      - run
-   * - flat skew
-     - -0.916 ns on timed paths against 0.8 ns, from ``u_axil/cmd_valid``
-       to ``u_regs/req_wdata[25]``, and 1.131 ns of arrival spread over the
-       48,176 flip-flops. The four delay cells ahead of the AXI clock gate
-       were sized on placement estimates and take 2.0 ns routed, so the
-       ``axil_clk`` registers arrive up to 4.735 ns. Flat setup and hold
-       pass.
-     - flat timing of the sixth build's ECO databases (runs/flat/eco, func,
-       slow)
    * - hold and electrical of the top's base
      - hold -0.004 ns on one scan path, fanout 32 at the first
        ``axil_clk`` buffer, 15 ``rx_ready`` outputs without a port buffer
      - sign-off run of the sixth top's base; the ECO repairs all three
-   * - the partition's mutants bar at a release
-     - 25 of 30 (83.3%) by the design's own bench, against 85%
-     - release run of the partition's ECO configuration
 
 The top's base database is not the one handed off: the views come from
 the ECO databases, whose sign-off runs pass.

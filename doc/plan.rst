@@ -242,6 +242,13 @@ root takes the trunk's end, ahead of the center buffer, and its tree has a
 buffer every 200 um, so that its registers come early enough for a delay
 to balance them.
 
+The clock gates, the AXI clock gate among them, get a root of their own at
+the center. Its delays are sized at the tree stage and again on the routed
+top's extraction in the ECO. That last sizing reads the shift
+constraints, where the AXI clock gate is held open and ``axil_clk`` is not
+a generated clock, because OpenSTA stops when the source path of a
+generated clock changes under it.
+
 Each tap is driven by a buffer of its own about 16 um outside the
 partition edge. The global router treats a clock net that reaches a
 register as a leaf and keeps it off the clock layers, and a partition's
