@@ -323,11 +323,11 @@ count of violations left; the kit's DRC deck is in the sign-off run.
    * - top base 7 (experiment)
      - voltri_lag
      - 5d366e2
-     - GDS in a build of its own from flow changes not landed (rx_ready port buffers kept, clock drivers split at the tree stage, hold margin at global route); router 0 violations
-     - -0.14 (estimate at global route)
-     - -0.49 (estimate)
-     - +0.06 (estimate at global route)
+     - GDS in a build of its own from flow changes not landed (rx_ready port buffers kept, clock drivers split at the tree stage, hold margin at global route); router 0 violations; whole sign-off run (``signoff run signoff/voltri_lag.toml -j 3``) passes every check but the two pending rows of the base, under which nothing fails, and the record of excepted endpoints (2,586 against 2,548)
+     - +0.133 (sign-off; -0.14 estimate at global route)
+     - 0
+     - +0.019 (sign-off, fast)
      - 1,760 tiles at global route
      - 0
-     - not read
+     - 946,890 um2 of cells
      - not written

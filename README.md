@@ -11,14 +11,16 @@ doc/design_review.rst.
 
 ![voltri_lag routed: the four partitions, the spine between them and the top's clock wiring with the drawn H-tree](runs/voltri_lag_routed.png)
 
-Both sign-off configurations give SIGNOFF PASS in release runs (`signoff
-run --release`): the partition's ECO (`voltri_group_eco`, 31 checks) and
-the seventh top ECO (`voltri_lag_eco`, 32 checks), and flat timing of the
-two passes setup, hold, tap spread, insertion and skew. The release commit
-and tag are named under Release. The top's base configuration still misses
-hold by 4 ps and two electrical items (signoff/pending), whose fixes are
-not landed yet, and `make signoff` has not been run end to end from a
-fresh clone, so the build is not yet signed off from one run.
+Both sign-off configurations have given SIGNOFF PASS in release runs
+(`signoff run --release`), but not yet at one commit, so release 1.0 is
+not made (see Release). The partition's ECO (`voltri_group_eco`, 31
+checks) passed at commit d4c5d3a and the seventh top ECO (`voltri_lag_eco`,
+32 checks) at commit 1819714, on the same design, databases and
+constraints. Flat timing of the two passes setup, hold, tap spread,
+insertion and skew. The design is not signed off as a whole: the top's
+base configuration misses hold by 4 ps and two electrical items
+(signoff/pending), whose fixes are not landed yet, and `make signoff` has
+not been run end to end from a fresh clone.
 
 ## Targets and results
 
@@ -87,18 +89,35 @@ gives SIGNOFF PASS with 31 checks.
 The base flow's three misses have fixes at their causes (port buffers kept
 on the receive outputs, clock drivers split at the tree stage, more hold
 margin ahead of the global-route stage's last clock balance). A top built
-with them routed with no router violation in a build folder of its own,
-but it was not signed off, and the fixes are not in this repository yet
+with them in a build folder of its own routed with no router violation,
+and its whole sign-off run passed every check but the two pending rows,
+under which nothing failed any more (setup +0.133 ns, hold +0.019 ns,
+electrical 19 of 19). The fixes are not in this repository yet, because
+the top ECO and its sign-off runs must be rebuilt on that base first
 (runs/runs.rst, "top base 7").
 
 ## Release
 
-Release runs of this build:
+Release 1.0 is not made yet. The release runs of this build:
 
-| configuration | command | verdict |
+| configuration | commit | verdict |
 |---|---|---|
-| `voltri_group_eco` | `signoff run signoff/voltri_group_eco.toml --release -j 4` | SIGNOFF PASS, 31 passed (mutants 26 of 30 and 20 of 20 by the partition's own bench) |
-| `voltri_lag_eco` | `signoff run signoff/voltri_lag_eco.toml --release -j 6` | SIGNOFF PASS, 32 passed (setup +0.114 ns, hold +0.029 ns) |
+| `voltri_group_eco` | eb7a512 | SIGNOFF FAIL on `record` alone: four throughput figures of the top-level bench stood in runs/signoff.csv, which the partition's own bench does not print (rows removed) |
+| `voltri_group_eco` | 1592370 and d4c5d3a | SIGNOFF PASS, 31 passed, mutants 26 of 30 and 20 of 20 by the partition's own bench |
+| `voltri_lag_eco` | 1819714 | SIGNOFF PASS, 32 passed, setup +0.114 ns, hold +0.029 ns |
+| `voltri_lag_eco` | d4c5d3a | SIGNOFF FAIL on `record` alone: power 321.24 mW against the recorded 293.19 mW |
+
+The top's power counts each partition with the power of the partition's
+own sign-off report. The run at d4c5d3a took 58.69 mW from the partition's
+release run beside it, measured with the partition's own bench, and the
+earlier runs 51.67 mW from the partition's whole run of the sixth build,
+made with the top-level bench. The commits between 1819714 and d4c5d3a
+change only documents, recorded partition figures and signoff/pending.
+Release 1.0 needs the partition's whole run made again with its own bench,
+the top's power recorded from it, and both release runs at that commit
+(runs/signoff/voltri_group_eco_release.txt,
+runs/signoff/voltri_lag_eco_release.txt and
+runs/signoff/voltri_lag_eco_release_1819714.txt hold these runs' output).
 
 ## Next steps
 
@@ -106,6 +125,9 @@ Release runs of this build:
   sign-off runs.
 - Size the gates' root on the sign-off extraction, which reads its
   registers 0.3 ns later than the flow's extraction.
+- Run the partition's ECO whole run again with its own bench, record the
+  top's power from it, and make both release runs at one commit for
+  release 1.0.
 - Run `make signoff` from a fresh clone (the partition's base run with the
   kit's extra rules alone takes over four hours).
 
