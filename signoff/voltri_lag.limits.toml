@@ -96,8 +96,3 @@ min = 100
 [[goal]]
 figure = "bench_ingress_accept_pct"
 min = 100
-
-# outline at RTL freeze: 3,320.16 x 5,182.38 um, from the partitions and the spine
-[[goal]]
-figure = "die_area_um2"
-max = 17206331

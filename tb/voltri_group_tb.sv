@@ -976,6 +976,18 @@ module voltri_group_tb;
     done_discard = 4'($urandom);
   endfunction
 
+  // A frame cut by the reset keeps valid high up to the first edge, as a MAC
+  // that goes on sending would, so the port sees no gap inside the frame.
+  function void hold_cut_frames();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (port_frame[p] != null) begin
+        rx_valid[p] = 1'b1;
+        rx_data[8*p +: 8] = port_frame[p].data[port_index[p]];
+        rx_last[p] = (port_index[p] == port_frame[p].data.size() - 1);
+      end
+    end
+  endfunction
+
   function void idle_inputs();
     rx_valid = '0;
     rx_data = '0;
@@ -1109,6 +1121,7 @@ module voltri_group_tb;
         noise_inputs();
       end else if (high_edges == 0) begin
         idle_inputs();
+        hold_cut_frames();
       end else begin
         drive_ports();
         drive_credit();

@@ -36,6 +36,10 @@ package voltri_pkg;
   // member FIFO slots for each partition
   localparam int LANE_FIFO_WORDS = 8;
 
+  // partition egress lane buffer, and the fill at which a lane asks for a row
+  localparam int LANE_BUFFER_WORDS = 16;
+  localparam int LANE_REQUEST_WORDS = 12;
+
   localparam logic [15:0] ETAG_TPID = 16'h893F;
 
 endpackage

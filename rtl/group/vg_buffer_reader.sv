@@ -1,9 +1,10 @@
 // Cell-buffer reader with one egress lane per member. Each cycle one lane
 // reads one row, four consecutive words across the banks. A round robin
-// picks among lanes with a frame and room for four more words, counting
-// rows still in flight. The captured row is rotated once into the lane's
-// eight-word buffer, and a lane with an empty buffer takes the row's first
-// word straight into its output register. A lane sends a word only with an
+// picks among lanes with a frame and at most twelve words stored or in
+// flight, which covers the three-cycle read and the wait for the other
+// three lanes. The captured row is rotated once into the lane's 16-word
+// buffer, and a lane with an empty buffer takes the row's first word
+// straight into its output register. A lane sends a word only with an
 // egress credit, and releases each cell after its last row has been read.
 module vg_buffer_reader
   import voltri_pkg::*;
@@ -48,7 +49,9 @@ module vg_buffer_reader
 );
 
   localparam int LANES = NUM_MEMBERS;
-  localparam int DEPTH = LANE_FIFO_WORDS;
+  localparam int DEPTH = LANE_BUFFER_WORDS;
+  localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int IN_FLIGHT = 3;
 
   typedef struct packed {
@@ -75,10 +78,10 @@ module vg_buffer_reader
   logic [LANES-1:0][WORD_COUNT_BITS-1:0]  left;
   logic [LANES-1:0][1:0]                  tail_bytes;
   logic [LANES-1:0][CELL_BITS-1:0]        next_cell;
-  logic [LANES-1:0][3:0]                  fill;
-  logic [LANES-1:0][3:0]                  stored;
-  logic [LANES-1:0][2:0]                  buffer_read;
-  logic [LANES-1:0][2:0]                  buffer_write;
+  logic [LANES-1:0][COUNT_BITS-1:0]      fill;
+  logic [LANES-1:0][COUNT_BITS-1:0]      stored;
+  logic [LANES-1:0][INDEX_BITS-1:0]      buffer_read;
+  logic [LANES-1:0][INDEX_BITS-1:0]      buffer_write;
   logic [LANES-1:0][3:0]                  credit;
 
   // Granted frames waiting behind the one being read. The top keeps at
@@ -97,23 +100,26 @@ module vg_buffer_reader
   logic [1:0]             last_lane;
   logic                   pick_valid;
   logic [1:0]             pick_lane;
+  logic [1:0]             candidate;
   logic [2:0]             pick_count;
   logic                   pick_last;
   logic                   pick_cell_end;
 
   always_comb begin
     for (int m = 0; m < LANES; m++) begin
-      request[m] = active[m] && (fill[m] <= 4'd4);
+      request[m] = active[m] && (fill[m] <= COUNT_BITS'(LANE_REQUEST_WORDS));
     end
   end
 
   always_comb begin
     pick_valid = 1'b0;
     pick_lane = last_lane;
+    candidate = last_lane;
     for (int step = 1; step <= LANES; step++) begin
-      if (!pick_valid && request[2'(int'(last_lane) + step)]) begin
+      candidate = candidate + 2'd1;
+      if (!pick_valid && request[candidate]) begin
         pick_valid = 1'b1;
-        pick_lane = 2'(int'(last_lane) + step);
+        pick_lane = candidate;
       end
     end
   end
@@ -135,8 +141,8 @@ module vg_buffer_reader
   logic [1:0]             data_bytes;
   logic                   row_valid;
   logic [1:0]             row_lane;
-  logic [2:0]             row_base;
-  logic [2:0]             data_base;
+  logic [INDEX_BITS-1:0]  row_base;
+  logic [INDEX_BITS-1:0]  data_base;
   logic [2:0]             row_count;
   logic                   row_last;
   logic [1:0]             row_bytes;
@@ -205,13 +211,14 @@ module vg_buffer_reader
   // Write position of the row, found one cycle early so that the rotation
   // and the entry enables start from flip-flops.
   assign data_base = buffer_write[data_lane]
-                     + ((row_valid && (row_lane == data_lane)) ? row_count : 3'd0);
+                     + ((row_valid && (row_lane == data_lane)) ? INDEX_BITS'(row_count) : '0);
 
   // Captured row, rotated to the receiving lane's write position
   word_t [3:0] row_word;
   word_t [3:0] rotated;
   logic  [3:0] row_end;
   logic  [1:0] rotate_by;
+  logic  [1:0] rotate_source;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -223,19 +230,21 @@ module vg_buffer_reader
   assign rotate_by = row_base[1:0];
 
   always_comb begin
+    rotate_source = '0;
     for (int j = 0; j < 4; j++) begin
-      rotated[j] = row_word[2'(j - int'(rotate_by))];
+      rotate_source = 2'(j) - rotate_by;
+      rotated[j] = row_word[rotate_source];
     end
   end
 
   // Lane buffers, one clock gate per lane, opened when a row arrives for it
   logic [DEPTH-1:0]      entry_write;
-  logic [DEPTH-1:0][2:0] entry_offset;
+  logic [DEPTH-1:0][INDEX_BITS-1:0] entry_offset;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      entry_offset[e] = 3'(e) - row_base;
-      entry_write[e] = (entry_offset[e] < row_count);
+      entry_offset[e] = INDEX_BITS'(e) - row_base;
+      entry_write[e] = (entry_offset[e] < INDEX_BITS'(row_count));
     end
   end
 
@@ -283,8 +292,8 @@ module vg_buffer_reader
       from_grant[m] = (!active[m] || frame_end[m]) && (waiting_count[m] == 2'd0) && grant_here[m];
       load[m] = from_waiting[m] ? waiting[m][waiting_read[m]] : granted;
       arriving[m] = row_valid && (row_lane == 2'(m));
-      send[m] = ((stored[m] != 4'd0) || arriving[m]) && ((credit[m] != 4'd0) || credit_in[m]);
-      out_word[m] = (stored[m] != 4'd0) ? buffer_head[m] : row_word[0];
+      send[m] = ((stored[m] != '0) || arriving[m]) && ((credit[m] != 4'd0) || credit_in[m]);
+      out_word[m] = (stored[m] != '0) ? buffer_head[m] : row_word[0];
     end
   end
 
@@ -346,13 +355,13 @@ module vg_buffer_reader
         waiting_count[m] <= waiting_count[m] + 2'(grant_here[m] && !from_grant[m]) - 2'(from_waiting[m]);
 
         // Buffer accounting
-        fill[m] <= fill[m] + (taken[m] ? 4'(pick_count) : 4'd0) - 4'(send[m]);
-        stored[m] <= stored[m] + (arriving[m] ? 4'(row_count) : 4'd0) - 4'(send[m]);
+        fill[m] <= fill[m] + (taken[m] ? COUNT_BITS'(pick_count) : '0) - COUNT_BITS'(send[m]);
+        stored[m] <= stored[m] + (arriving[m] ? COUNT_BITS'(row_count) : '0) - COUNT_BITS'(send[m]);
         if (arriving[m]) begin
-          buffer_write[m] <= buffer_write[m] + row_count;
+          buffer_write[m] <= buffer_write[m] + INDEX_BITS'(row_count);
         end
         if (send[m]) begin
-          buffer_read[m] <= buffer_read[m] + 3'd1;
+          buffer_read[m] <= buffer_read[m] + INDEX_BITS'(1);
         end
         credit[m] <= credit[m] + 4'(credit_in[m]) - 4'(send[m]);
 
@@ -388,14 +397,17 @@ module vg_buffer_reader
   logic [1:0]              last_refund;
   logic                    refund_pick_valid;
   logic [1:0]              refund_pick;
+  logic [1:0]              refund_candidate;
 
   always_comb begin
     refund_pick_valid = 1'b0;
     refund_pick = last_refund;
+    refund_candidate = last_refund;
     for (int step = 1; step <= LANES; step++) begin
-      if (!refund_pick_valid && (refund_count[2'(int'(last_refund) + step)] != 2'd0)) begin
+      refund_candidate = refund_candidate + 2'd1;
+      if (!refund_pick_valid && (refund_count[refund_candidate] != 2'd0)) begin
         refund_pick_valid = 1'b1;
-        refund_pick = 2'(int'(last_refund) + step);
+        refund_pick = refund_candidate;
       end
     end
   end

@@ -55,14 +55,17 @@ module vg_buffer_writer
   logic [1:0]           last_port;
   logic [1:0]           pick_port;
   logic                 pick_valid;
+  logic [1:0]           candidate;
 
   always_comb begin
     pick_valid = 1'b0;
     pick_port = last_port;
+    candidate = last_port;
     for (int step = 1; step <= NUM_PORTS; step++) begin
-      if (!pick_valid && word_valid[2'(int'(last_port) + step)]) begin
+      candidate = candidate + 2'd1;
+      if (!pick_valid && word_valid[candidate]) begin
         pick_valid = 1'b1;
-        pick_port = 2'(int'(last_port) + step);
+        pick_port = candidate;
       end
     end
   end

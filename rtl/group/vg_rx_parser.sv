@@ -13,7 +13,6 @@ module vg_rx_parser
   input  logic [7:0]         in_data,
   input  logic               in_last,
   input  logic               in_error,
-  input  logic               in_ready,
 
   input  logic [11:0]        cfg_ecid,
   input  logic [2:0]         cfg_pcp,
@@ -66,7 +65,7 @@ module vg_rx_parser
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
-    end else if (in_ready && !in_valid) begin
+    end else if (!in_valid) begin
       armed <= 1'b1;
     end
   end

@@ -91,7 +91,6 @@ module voltri_group
   logic [NUM_PORTS-1:0][7:0]  rx_data_q;
   logic [NUM_PORTS-1:0]       rx_last_q;
   logic [NUM_PORTS-1:0]       rx_error_q;
-  logic [NUM_PORTS-1:0]       rx_ready_q;
   logic                       cfg_valid_q;
   logic                       cfg_write_q;
   logic [7:0]                 cfg_addr_q;
@@ -117,8 +116,6 @@ module voltri_group
 
   always_ff @(posedge clk or negedge unit_rst_n[RESET_INPUTS]) begin
     if (!unit_rst_n[RESET_INPUTS]) begin
-      rx_ready_q <= '0;
-      rx_valid_q <= '0;
       rx_last_q <= '0;
       rx_error_q <= '0;
       cfg_valid_q <= 1'b0;
@@ -133,8 +130,6 @@ module voltri_group
       done_valid_q <= '0;
       done_discard_q <= '0;
     end else begin
-      rx_ready_q <= rx_ready;
-      rx_valid_q <= rx_valid;
       rx_last_q <= rx_last;
       rx_error_q <= rx_error;
       cfg_valid_q <= cfg_valid;
@@ -151,7 +146,10 @@ module voltri_group
     end
   end
 
+  // rx_valid_q runs through the reset, so the parsers see valid in the cycle
+  // before rx_ready rises and take a frame that starts with ready.
   always_ff @(posedge clk) begin
+    rx_valid_q <= rx_valid;
     rx_data_q <= rx_data;
     cfg_wdata_q <= cfg_wdata[23:0];
     crd_ecid_q <= crd_ecid;
@@ -228,7 +226,6 @@ module voltri_group
       .in_data         (rx_data_q[p]),
       .in_last         (rx_last_q[p]),
       .in_error        (rx_error_q[p]),
-      .in_ready        (rx_ready_q[p]),
       .cfg_ecid        (port_ecid[p]),
       .cfg_pcp         (port_pcp[p]),
       .cfg_pcp_map     (pcp_map),

@@ -79,7 +79,6 @@ module vl_group_port (
 );
 
   logic group_rst_q;
-  logic running;
 
   // partition reset
   // The partition is cleared with the top and released one edge after it,
@@ -87,21 +86,21 @@ module vl_group_port (
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       group_rst_q <= 1'b0;
-      running <= 1'b0;
     end else begin
       group_rst_q <= 1'b1;
-      running <= 1'b1;
     end
   end
 
   assign group_rst_n = test_mode ? rst_n : group_rst_q;
 
   // access ready, parked one cycle before the core reset
+  // Ready rises one edge after the core reset, in the cycle whose bytes
+  // reach the partition in its first cycle with rx_ready high.
   always_ff @(posedge clk or negedge core_quiesce_n) begin
     if (!core_quiesce_n) begin
       top_rx_ready <= 4'b0;
     end else begin
-      top_rx_ready <= group_rx_ready & {4{running}};
+      top_rx_ready <= {4{core_rst_n}};
     end
   end
 
@@ -165,6 +164,23 @@ module vl_group_port (
     top_eg_data <= group_eg_data;
     top_eg_last <= group_eg_last;
     top_eg_bytes <= group_eg_bytes;
+  end
+
+  // The partition's rx_ready follows the top's one edge later.
+  logic ready_seen;
+
+  always_ff @(posedge clk or negedge core_quiesce_n) begin
+    if (!core_quiesce_n) begin
+      ready_seen <= 1'b0;
+    end else begin
+      ready_seen <= top_rx_ready[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ready_seen && !test_mode) begin
+      assert (group_rx_ready == 4'hF);
+    end
   end
 
 endmodule
