@@ -1,11 +1,12 @@
-# Receive ports without port buffers
-# Each receive port has its port stage flip-flop in the outer channel beside
+# Receive inputs without port buffers
+# Each receive input has its port stage flip-flop in the outer channel beside
 # it, so a port buffer only adds a cell to a channel that the flip-flops and
-# their hold delays already fill.
+# their hold delays already fill. The rx_ready outputs keep theirs, because
+# their flip-flops' nets also carry the scan chain.
 set block [ord::get_db_block]
 set port_buffers {}
 foreach bterm [$block getBTerms] {
-  if {![string match ag*_rx_* [$bterm getName]]} {
+  if {![string match ag*_rx_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
     continue
   }
   foreach iterm [[$bterm getNet] getITerms] {
@@ -14,8 +15,8 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-if {[llength $port_buffers] != 192} {
-  error "place_repair: expected 192 receive port buffers, found [llength $port_buffers]"
+if {[llength $port_buffers] != 176} {
+  error "place_repair: expected 176 receive input buffers, found [llength $port_buffers]"
 }
 remove_buffers {*}[get_cells $port_buffers]
 

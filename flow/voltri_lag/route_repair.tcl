@@ -22,7 +22,14 @@ set test_ports [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_ports
 repair_timing_helper -setup
 unset_case_analysis $test_ports
+
+# The balances below move the core's registers by a few tens of
+# picoseconds, and a hold repair after them stops on EST-0104, so this one
+# keeps 0.05 ns more margin.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) [expr {$hold_margin + 0.05}]
 repair_timing_helper -hold
+set ::env(HOLD_SLACK_MARGIN) $hold_margin
 foreach inst $held {
   $inst setDoNotTouch 1
 }
