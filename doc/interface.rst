@@ -123,7 +123,8 @@ cycle in which ``aclk_phase`` was high.
 Access streams
 --------------
 
-Each access port delivers one byte per cycle with ``valid``. ``last`` marks
+Each access port delivers one byte per cycle with ``valid``, and ``valid``
+stays high from a frame's first byte to its last. ``last`` marks
 the final byte of a frame and ``error`` (read only with ``last``) marks a frame
 that the MAC found bad. The MAC has removed preamble and FCS and leaves at
 least 20 cycles with ``valid`` low between frames. A byte is taken when
@@ -131,7 +132,9 @@ least 20 cycles with ``valid`` low between frames. A byte is taken when
 from the cycle before a core reset asserts until the cycle after it ends. The
 MAC does not wait for ``ready``, so bytes offered while it is low are lost.
 After every core reset each port ignores bytes until it has seen ``valid``
-low, so a frame cut by the reset is never taken from its middle.
+low, and ``valid`` low in the cycle just before ``ready`` rises counts. A
+frame cut by the reset is therefore never taken from its middle, while a
+frame that starts in the first cycle with ``ready`` high is taken.
 
 Lengths below count the bytes that the MAC delivers. A frame is dropped, and
 counted against its port, for exactly one cause, the first that applies in
@@ -163,7 +166,11 @@ this order:
      - the queue's cells plus the frame's cells exceed the queue's cap
 
 The bit is the frame's bit in ``DROP_CAUSE``. The E-CID, default PCP and
-PCP map are read once, at the frame's first byte.
+PCP map are read once, at the frame's first byte. A write to one of them
+applies to every frame whose first byte comes after the write's response
+(``cfg_rvalid`` at the partition, the write response at the top). An
+earlier frame may get the old or the new value, but the same one for its
+tag, its hash and its queue.
 
 Frame processing
 ----------------
@@ -234,10 +241,11 @@ word. In the last word the unused upper bytes are 0.
 
 A member is failed from the cycle after ``up_link_up`` falls until the link
 is up again and every frame granted to it before the failure has been
-discarded. While it is failed, the member egress discards its frames. A frame
-that was partly sent is closed with one extra word with ``last`` and
-``error`` high, data 0 and ``bytes`` 3. The MAC must keep taking words while
-its link is down.
+discarded. While it is failed, the member egress discards its frames, one
+word per cycle as the words reach it. A frame that was partly sent is closed
+with one extra word with ``last`` and ``error`` high, data 0 and ``bytes`` 3,
+and counts as discarded (``MEMBER_DISCARDS``, ``done_discard``). The MAC
+must keep taking words while its link is down.
 
 After every core reset each member sends one word with ``last`` and
 ``error`` high, data 0 and ``bytes`` 3, before its first frame, so that the
@@ -323,7 +331,8 @@ same bucket returns the entry with that operation applied:
 
 A refused lookup changes nothing but what step 3 or 4 allows. A partition
 retries a refused queue after its next completion or after 64 cycles, and
-serves its other queues meanwhile.
+serves its other queues meanwhile. A completion in the cycle of the refusal
+does not count.
 
 Credit return
 -------------
@@ -378,8 +387,9 @@ have arrived. A read and a write that arrive on the same edge are served
 write first. The response is OKAY (0) or SLVERR (2). An access ends with
 SLVERR and has no other effect when its address is not word aligned or not
 mapped, a write has ``wstrb`` other than 0xF, a write names a read-only
-register other than a counter, the core domain is in reset, a core reset
-asserted while it was outstanding, or it names the table during the sweep.
+register other than a counter or ``DROP_CAUSE``, the core domain is in
+reset, a core reset asserted while it was outstanding, or it names the table
+during the sweep.
 A read that ends with SLVERR returns 0.
 
 Counters are 32 bits wide and stop at 0xFFFFFFFF. Writing any value to a
@@ -402,13 +412,14 @@ counter clears it. Unused register bits read 0.
      - ``STATUS``
      - RO
      -
-     - bit 0 sweep running, bits 7:4 member up as the table sees it,
-       bits 11:8 ``up_link_up``, bits 15:12 member failed
+     - bit 0 sweep running, bits 7:4 member up as the table sees it (bits
+       15:12 inverted, one cycle later), bits 11:8 ``up_link_up``, bits
+       15:12 member failed
    * - 0x0010
      - ``CR_WORDS``
      - counter
      - 0
-     - credit words taken
+     - credit words taken, bad ones included
    * - 0x0014
      - ``CR_BAD``
      - counter
@@ -492,7 +503,8 @@ counter clears it. Unused register bits read 0.
      - ``DROP_CAUSE[p]``
      - RO, write clears
      - 0
-     - bits 5:0, causes seen since last cleared (table above)
+     - bits 5:0, causes seen since last cleared (table above). Any write
+       clears every bit and ends without error.
    * - 0x20
      - ``FREE_CELLS``
      - RO
@@ -528,9 +540,10 @@ frame's last byte until it is granted.
 Resets
 ------
 
-Both resets are asserted and released in step with ``clk`` inside the
-design. The signals that a domain drives out are parked (valid and ready
-low) one cycle before its flip-flops are cleared.
+Each reset is held low for at least three ``clk`` cycles. Both resets are
+asserted and released in step with ``clk`` inside the design. The signals
+that a domain drives out are parked (valid and ready low) one cycle before
+its flip-flops are cleared.
 
 A core reset alone resets the partitions, the table pipeline, the member
 egress stages, the credit decoder, the registers and counters, and starts
@@ -562,10 +575,11 @@ Each partition holds 128 cells of 64 bytes. Word w of a frame's cell c is
 kept in bank ``w mod 4`` at address ``4c + w/4``, so one address in the four
 banks holds four consecutive words. A cell is taken from the free map when a
 frame's first byte of it arrives, and returned when the cell has been read
-for the uplink or its frame was dropped. A dropped frame's cells return to
-the free map one per cycle, so for up to 24 cycles after a drop a new frame
-can be dropped for a full buffer while ``FREE_CELLS`` already counts them.
-Which free cell is taken, and the
+for the uplink or its frame was dropped. An oversize frame holds at most 24
+cells until it is dropped, because storing stops after 24 cells. A dropped
+frame's cells return to the free map one per cycle, so for up to 24 cycles
+after a drop a new frame can be dropped for a full buffer while
+``FREE_CELLS`` already counts them. Which free cell is taken, and the
 order between a release and an allocation in the same cycle, are free. The
 four ports share the write port by round robin, in an order that is free.
 
@@ -617,7 +631,7 @@ signal to a partition passes one register in ``vl_group_port``.
    * - ``cfg_ready``
      - out
      - 1
-     - request taken
+     - request taken, a one-cycle pulse
    * - ``cfg_rvalid``, ``cfg_rdata``, ``cfg_error``
      - out
      - 1, 32, 1
@@ -658,13 +672,18 @@ signal to a partition passes one register in ``vl_group_port``.
 Reset. The partition's flip-flops are cleared one ``clk`` edge after
 ``rst_n`` falls and released one edge after it rises, because each unit has
 a reset register of its own. The valid and ready outputs follow ``rst_n`` at
-once, so they are parked one cycle before the clear. With ``test_mode`` high
-``rst_n`` reaches every flip-flop directly.
+once, so they are parked one cycle before the clear. ``rx_ready`` is first
+high in the cycle after the first ``clk`` edge at which ``rst_n`` is high,
+because that edge raises it, and a byte in that cycle is taken. A request
+at the pins in that cycle is taken too, and ``cfg_ready`` pulses for it two
+cycles later, in the cycle after the third edge at which ``rst_n`` is high.
+With ``test_mode`` high ``rst_n`` reaches every flip-flop directly.
 
 Configuration bus. The top holds ``cfg_valid`` until ``cfg_ready``. Every
 request taken gets one ``cfg_rvalid`` pulse within four cycles, with
-``cfg_error`` for an unmapped address or a write to a read-only register,
-and the top sends the next request only after it.
+``cfg_error`` for an unmapped address or a write to a read-only register
+other than a counter or ``DROP_CAUSE``, and the top sends the next request
+only after it.
 
 Credit broadcast. ``crd_valid`` is a one-cycle pulse. Exactly two cycles
 after it reaches the partition's pins, ``crd_match`` gives the number of the
@@ -678,8 +697,9 @@ grants a fourth frame on one member to a partition before one of the first
 three has completed.
 
 Egress lanes. Lane m carries the partition's frames for member m in grant
-order, one word per cycle at most, and sends a word only with a credit in
-hand. After a core reset the top sends eight credits to each lane, one per
+order and sends a word only with a credit in hand. A lane that holds a
+credit and a granted frame sends one word per cycle up to the frame's end.
+After a core reset the top sends eight credits to each lane, one per
 cycle, starting at the fifth ``clk`` edge after the reset ends inside the
 top, so that they reach a partition that is already running, and then one
 for each word that leaves its slot of the member FIFO. The
