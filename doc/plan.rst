@@ -57,7 +57,7 @@ grant order and sends the frames to the uplink MAC.
    * - ``vg_scheduler``
      - credit-gated weighted round robin, one request outstanding
    * - ``vg_buffer_reader``
-     - four egress lanes, row reads, eight-word lane buffers
+     - four egress lanes, row reads, 16-word lane buffers
    * - ``vg_regs``
      - partition registers and counters on the configuration bus
 
@@ -98,11 +98,16 @@ Cell buffer and egress lanes
 
 Word w of cell c is kept in bank ``w mod 4`` at address ``4c + w/4``, so one
 address holds four consecutive words across the banks. A lane reads a whole
-row in one cycle into its eight-word buffer, and one lane reads per cycle.
+row in one cycle into its 16-word buffer, and one lane reads per cycle.
 Frames start in bank 0, so a lane that read one word per cycle on a fixed
 bank schedule would wait up to three cycles at every frame boundary; with
 row reads a lane fetches four words in the time it sends one, and the
-boundary costs nothing at the uplink. Port A of each bank writes and port B
+boundary costs nothing at the uplink. A lane asks for a row when at most 12
+words are stored in its buffer or in flight to it. A row arrives three
+cycles after its pick, and one round robin serves the four lanes, which
+bounds a lane's wait for its pick to three cycles. Twelve words cover that
+wait and the read latency with room to spare, and the 16 words leave room
+for the four-word row. Port A of each bank writes and port B
 reads, so the writer never waits for the reader.
 
 The 512x32 SRAM's clock-to-output is 6.63 ns at the slow corner, about
@@ -299,7 +304,7 @@ Every partition port is registered at the partition edge, and every top
 signal to a partition passes one register in ``vl_group_port``. Each side
 then owns one register-to-pin half of an 8 ns path, and we give the
 partition 55% (4.4 ns) for input and output delay, minimum 0. That leaves
-the partition 3.6 ns from its pin to its first register, and the top 3.6 ns
+the partition 3.6 ns from its pin to its first register, and the top 4.4 ns
 from its register to the partition pin including the wire. The partition
 fixes its own input hold. Flat timing across both levels, with extracted
 parasitics in both modes at slow and fast, is the final check of these
