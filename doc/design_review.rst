@@ -158,8 +158,8 @@ plan, C1 to C6 from a second one.
        waits up to three cycles at each frame boundary, and one partition
        reaches 17 words in 20 cycles.
      - serious
-     - A lane reads a whole row of four words in one cycle into an
-       eight-word lane buffer, so it reads faster than it sends.
+     - A lane reads a whole row of four words in one cycle into a
+       16-word lane buffer, so it reads faster than it sends.
      - bench ``workload`` and ``stall``
    * - C6
      - A second member failure records the failed member as the pending

@@ -172,62 +172,54 @@ middle of the east edge. The northeast copy stands at MY, the southwest at MX
 and the southeast at R180, so every receive edge faces the die edge and every
 cluster faces the arm.
 
-The partition's outline follows from its synthesis at NUM_TC 2 (run records
-"Sizing of NUM_TC" and "Placement of voltri_group"). Its cells come to about
-1.03 mm2 after scan, and with 20% for the tree and repair and the four SRAMs
-(0.60 mm2) to 1.84 mm2, which at 52% utilization asks for a core of
-3.53 mm2. We keep the planned width of 1,440 um, which gave a first
-outline of 1,440 x 2,487.24 um. Routed, that partition came out at 53.0%,
-so the partition is now 1,440 x 2,540.16 um, 1.59 times the first estimate
-of 1,440 x 1,600 um (see "RTL freeze and outlines" below). The
-four SRAMs stand at the core's corners, the lower two mirrored, with their
-pins facing a band of logic between them. In the band the parsers and packers
-settle at the west end, the queue manager in the middle and the scheduler and
-reader at the east end, next to the pin cluster.
+The partition's outline follows from its synthesis (run records "Sizing of
+NUM_TC" and "Placement of voltri_group"). We keep the planned width of
+1,440 um and set the height for 52% utilization of the final database,
+cells and SRAMs over the core, as derived in "Outlines" below. The four
+SRAMs stand at the core's corners, the lower two mirrored, with their
+pins facing a band of logic between them. In the band the parsers and
+packers settle at the west end, the queue manager in the middle and the
+scheduler and reader at the east end, next to the pin cluster.
 
 The die follows from the partitions: 2 x 30 um of outer channel, two
-partitions and an arm of 380 um give a width of 3,320.16 um, and 2 x 30 um,
-two partitions and the 40 um middle channel a height of 5,182.38 um, both
-rounded up to whole sites and rows (run record "Placement of voltri_lag",
-where the first outline gave 5,076.54 um). The arm is wider than the 300 um first
-planned, because the top's logic is about three times its estimate, most of
-it in the member FIFOs' slots. At 380 um its rows are 47.6% full after
-placement, which leaves room for the tree and repair.
+partitions and an arm of 380 um give its width, and 2 x 30 um, two
+partitions and the 40 um middle channel its height, both rounded up to
+whole sites and rows (run record "Placement of voltri_lag"). The arm is
+wider than the 300 um first planned, because the top's logic is about
+three times its estimate, most of it in the member FIFOs' slots. At
+380 um its rows are 47.6% full after placement, which leaves room for the
+tree and repair.
 
 Each DOUT bit of a 512x32 SRAM is captured by a flip-flop in the first row
-under its pin. The band's placed density stays near 50 to 60%, and the
-placed partition is at 48.1% of its core.
+under its pin.
 
-RTL freeze and outlines
-~~~~~~~~~~~~~~~~~~~~~~~
+Outlines
+~~~~~~~~
 
-The RTL is frozen at commit 5d366e2: later commits change no file under
-``rtl/``. The first routed partition of that RTL held 1,272,744 um2 of cells
-and 602,601 um2 of SRAM, 53.0% of its core, one point over the
-specification's 52% (run record "Clock tree and routing of voltri_group").
-With the same cells and the same width, 52% asks for 14 more rows, and the
-outlines are now:
+The outlines are derived from the synthesis of the RTL at commit af9a245
+(``make group-synth``). The signoff limits hold no outline goal until the
+RTL is frozen again. The routed partition of the RTL before the lane
+buffers grew to 16 words held 1,271,930 um2 of cells, 0.984 times the
+1,292,625 um2 of logic that its synthesis gave. The same ratio puts the
+current partition's 1,431,772 um2 of synthesized logic at about
+1,408,900 um2 routed, so with the SRAMs' 602,601 um2 the final database
+holds about 2,011,500 um2. At 52% that asks for a core of 3.87 mm2, which
+at the core width of 1,430.40 um is 716 rows of 3.78 um. We take 718 rows,
+which leaves about 0.2 points for the estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - first outline
-     - now, for 52% utilization
+     - outline
    * - partition (die)
-     - 1,440.00 x 2,487.24 um
-     - 1,440.00 x 2,540.16 um
+     - 1,440.00 x 2,729.16 um
    * - partition core, 3.78 um rows
-     - 1,430.40 x 2,472.12 um, 654 rows
-     - 1,430.40 x 2,525.04 um, 668 rows
+     - 1,430.40 x 2,714.04 um, 718 rows
+   * - partition utilization, estimate from synthesis
+     - 51.8%
    * - top die
-     - 3,320.16 x 5,076.54 um
-     - 3,320.16 x 5,182.38 um
-
-The top's height follows from two partitions, the 40 um middle channel and
-two 30 um outer channels, rounded up to whole rows. The fourth top and the
-partition under it are built on the new outlines (run record "Routing of
-voltri_lag, fourth run"). The earlier records in runs/ name the first.
+     - 3,320.16 x 5,560.38 um
 
 Clocks and resets
 -----------------

@@ -241,8 +241,13 @@ while {$removed} {
     }
   }
 }
-global_connect
 puts "clock_post: $macro_pins macro clock pins moved to the register tree"
+
+# With a buffer every CTS_BUF_DISTANCE the tree builder hangs all leaf
+# buffers of a short branch, such as axil_clk's, on its first buffer.
+source [file join [file dirname [info script]] clock_drivers.tcl]
+puts "clock_post: [split_clock_drivers 8 clock_post] clock driver copies"
+global_connect
 
 # Clock nets are estimated on Metal5, where the router puts all but their
 # leaves. The platform's clock wire has 3.6 times Metal5's resistance, and
