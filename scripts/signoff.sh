@@ -35,6 +35,12 @@ verdict() {
 # extraction alone (--only parasitics), which the next stage and the flat
 # timing read, runs first in the usual folder.
 background=()
+
+# SIGNOFF_RECORD=1 makes the whole runs record their figures in
+# runs/signoff.csv, for a build whose figures are meant to move.
+record=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+
 in_background() {
     local name=$1
     shift
@@ -45,10 +51,10 @@ in_background() {
 # Partition, then its slew ECO on the base extraction
 step group-final make group-final
 step group-extraction signoff run signoff/voltri_group.toml --only parasitics
-in_background group-signoff signoff run signoff/voltri_group.toml -j 3 --out build/signoff/voltri_group_whole
+in_background group-signoff signoff run signoff/voltri_group.toml -j 3 --out build/signoff/voltri_group_whole "${record[@]}"
 step group-eco make group-eco
 step group-eco-extraction signoff run signoff/voltri_group_eco.toml --only parasitics
-in_background group-eco-signoff signoff run signoff/voltri_group_eco.toml -j 3 --out build/signoff/voltri_group_eco_whole
+in_background group-eco-signoff signoff run signoff/voltri_group_eco.toml -j 3 --out build/signoff/voltri_group_eco_whole "${record[@]}"
 in_background scan-sim-group make scan-sim-group
 step group-sram-clock-slow make group-sram-clock SRAM_CORNER=slow
 step group-sram-clock-fast make group-sram-clock SRAM_CORNER=fast
@@ -62,10 +68,10 @@ step top-cts make top-cts
 step top-grt make top-grt
 step top-final make top-final
 step top-extraction signoff run signoff/voltri_lag.toml --only parasitics
-in_background top-signoff signoff run signoff/voltri_lag.toml -j 3 --out build/signoff/voltri_lag_whole
+in_background top-signoff signoff run signoff/voltri_lag.toml -j 3 --out build/signoff/voltri_lag_whole "${record[@]}"
 step top-eco make top-eco
 step top-eco-extraction signoff run signoff/voltri_lag_eco.toml --only parasitics
-in_background top-eco-signoff signoff run signoff/voltri_lag_eco.toml -j 8 --out build/signoff/voltri_lag_eco_whole
+in_background top-eco-signoff signoff run signoff/voltri_lag_eco.toml -j 8 --out build/signoff/voltri_lag_eco_whole "${record[@]}"
 in_background scan-sim-top make scan-sim-top
 step top-sram-clock-slow make top-sram-clock SRAM_CORNER=slow
 step top-sram-clock-fast make top-sram-clock SRAM_CORNER=fast
