@@ -497,6 +497,10 @@ module voltri_group_tb;
   bit          lane_failed [NUM_MEMBERS];
   int          credits_start;
   longint      lane_words_seen [NUM_MEMBERS];
+  int          credit_delay = 2;
+  bit          watch_pauses;       // a lane may not stop inside a frame
+  longint      lane_pauses;
+  longint      streaming_cycles;
 
   function bit lane_busy();
     for (int m = 0; m < NUM_MEMBERS; m++)
@@ -514,10 +518,20 @@ module voltri_group_tb;
   endfunction
 
   function void monitor_lanes();
+    int framing = 0;
+    for (int m = 0; m < NUM_MEMBERS; m++) if (lane_word[m] > 0 || eg_valid[m] === 1'b1) framing++;
+    if (watch_pauses && framing >= 3) streaming_cycles++;
     for (int m = 0; m < NUM_MEMBERS; m++) begin
       logic [34:0] word, expected;
       vl_frame f;
-      if (eg_valid[m] === 1'b0) continue;
+      if (eg_valid[m] === 1'b0) begin
+        if (watch_pauses && lane_word[m] > 0) begin
+          lane_pauses++;
+          fail($sformatf("lane %0d eg_valid low after word %0d of %s, expected a word in every cycle of a frame",
+                         m, lane_word[m] - 1, lane_frames[m][0].name()));
+        end
+        continue;
+      end
       if (eg_valid[m] !== 1'b1) begin
         fail($sformatf("lane %0d eg_valid is %b", m, eg_valid[m]));
         continue;
@@ -549,7 +563,8 @@ module voltri_group_tb;
   endfunction
 
   // The member's MAC takes a word from the slot, whose credit goes back to
-  // the lane two cycles later, as the top's port stage delays it.
+  // the lane two cycles later, as the top's port stage delays it, or in the
+  // next cycle with a credit_delay of 1.
   function void drive_lanes();
     eg_credit = '0;
     done_valid = '0;
@@ -563,7 +578,7 @@ module voltri_group_tb;
       if (slot_last[m].size() > 0 && (lane_failed[m] || $urandom_range(0, 99) < mac_ready_pct[m])) begin
         bit last = slot_last[m].pop_front();
         vl_frame f = slot_frame[m].pop_front();
-        credit_at[m].push_back(cycle + 2);
+        credit_at[m].push_back(cycle + credit_delay);
         if (last) begin
           done_frames[m].push_back(f);
           done_at[m].push_back(cycle + 2);
@@ -1157,6 +1172,8 @@ module voltri_group_tb;
       lane_failed[m] = 0;
       lane_words_seen[m] = 0;
     end
+    watch_pauses = 0;
+    lane_pauses = 0;
     clear_traffic();
 
     // rst_n starts high for a few cycles so that it falls, as the

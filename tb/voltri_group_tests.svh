@@ -328,6 +328,53 @@
     for (int m = 0; m < NUM_MEMBERS; m++)
       if (lane_words_seen[m] == 0) fail($sformatf("lane %0d carried no word", m));
     check_counters("workload");
+    lanes_from_backlog();
+    check_counters("lanes from a backlog");
+  endtask
+
+  // Every grant goes to the lane with the fewest frames in flight and every
+  // lane credit comes back in the cycle after its word, so no lane ever
+  // waits for credit. Frames of 60 to 400 bytes end rows short, and grants
+  // that take 1 to 16 cycles make lanes stop between frames and rejoin at
+  // random. The next backlog builds while the last drains, since the ports
+  // fill the buffer at a quarter of the rate at which the lanes empty it.
+  task lanes_from_backlog();
+    vl_frame list[$], backlog[$];
+    longint start = cycle;
+    configure_ports(12'h680);
+    member_flows(0);
+    member_override = -2;
+    latency_min = 1;
+    latency_max = 16;
+    credit_delay = 1;
+    watch_pauses = 1;
+    streaming_cycles = 0;
+
+    note("four lanes streaming from backlogs of 60- to 400-byte frames, lane credit back at once");
+    for (int round = 0; round < 2; round++) begin
+      backlog.delete();
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        int cells = 0;
+        for (int i = 0; ; i++) begin
+          int len = int'($urandom_range(MIN_FRAME, 400));
+          if (cells + frame_cells(len) > 28) break;
+          backlog.push_back(send(p, port_flows[p][i % NUM_MEMBERS], len));
+          cells += backlog[$].cells;
+        end
+      end
+      wait_arrived(backlog);
+      foreach (backlog[i]) give_queue_credit(backlog[i].queue, backlog[i].cells);
+      list = {list, backlog};
+    end
+    wait_frames(list, 3000);
+    wait_idle();
+    note($sformatf("%0d frames in %0d cycles, %0d of them with three or four lanes inside a frame, %0d pauses",
+                   list.size(), cycle - start, streaming_cycles, lane_pauses));
+    if (streaming_cycles < 400)
+      fail($sformatf("only %0d cycles with three or four lanes inside a frame", streaming_cycles));
+    watch_pauses = 0;
+    credit_delay = 2;
+    member_override = -1;
   endtask
 
   // ---------------------------------------------------------------------------
