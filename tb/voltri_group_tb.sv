@@ -315,8 +315,9 @@ module voltri_group_tb;
           frame_arrived(f);
         end
       end else begin
+        // valid low in the cycle just before rx_ready rises counts as seen
         port_idle[p]++;
-        if (ready_before[p] === 1'b1) port_seen_idle[p] = 1;
+        if (ready_before[p] === 1'b1 || rx_ready[p] === 1'b1) port_seen_idle[p] = 1;
       end
     end
   endfunction
@@ -946,6 +947,7 @@ module voltri_group_tb;
   int          low_edges;
   int          high_edges;
   bit          reset_failed;
+  bit          quiet_ports;         // rx_valid low in reset instead of noise
 
   function string nonzero_outputs();
     string text = "";
@@ -1122,6 +1124,7 @@ module voltri_group_tb;
 
       if (!judge || in_reset) begin
         noise_inputs();
+        if (quiet_ports) rx_valid = '0;
       end else if (high_edges == 0) begin
         idle_inputs();
       end else begin
@@ -1149,6 +1152,7 @@ module voltri_group_tb;
     low_edges = 0;
     high_edges = 0;
     reset_failed = 0;
+    quiet_ports = 0;
     credits_start = 0;
     ready_before = '0;
     last_done_at = 0;

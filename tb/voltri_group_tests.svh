@@ -892,6 +892,48 @@
     give_queue_credit(frame.queue, frame.cells);
   endtask
 
+  // Frames whose first byte comes in the first and in the second cycle with
+  // rx_ready high after a reset, rx_valid low until then. The E-CIDs are 0
+  // again, so both must be dropped and counted.
+  task ready_after_reset();
+    vl_frame first, second;
+    longint released;
+    int ports[$] = '{seed % NUM_PORTS, (seed + 1) % NUM_PORTS};
+
+    quiet_ports = 1;
+    reset_on();
+    run_cycles(2 + 2 * seed);
+    first = send(ports[0], raw_flow(ports[0]), 100);
+    second = send(ports[1], raw_flow(ports[1]), 140);
+
+    // rst_n rises at the step of the next falling edge
+    @(negedge clk);
+    #(period_ns / 16.0);
+    released = cycle + 1;
+    port_start_at[ports[0]] = 0;
+    port_start_at[ports[1]] = released + 3;
+    reset_want = 0;
+    while (in_reset) @(negedge clk);
+    quiet_ports = 0;
+    wait_arrived('{first, second});
+    run_cycles(40);
+
+    if (first.start_cycle != released + 2 || second.start_cycle != released + 3)
+      fail($sformatf("frames began %0d and %0d cycles after rst_n rose, expected 2 and 3",
+                     first.start_cycle - released, second.start_cycle - released));
+    if (first.state != FS_DROPPED || second.state != FS_DROPPED)
+      fail($sformatf("the bench holds the frames %s and %s, expected both dropped", first.state.name(),
+                     second.state.name()));
+    reg_check(PR_DROP_FRAMES + ports[0], 1,
+              $sformatf("frame from the first cycle of rx_ready: DROP_FRAMES[%0d]", ports[0]));
+    reg_check(PR_DROP_CAUSE + ports[0], 32'(1 << CAUSE_ECID_ZERO),
+              $sformatf("frame from the first cycle of rx_ready: DROP_CAUSE[%0d]", ports[0]));
+    reg_check(PR_DROP_FRAMES + ports[1], 1,
+              $sformatf("frame from the second cycle of rx_ready: DROP_FRAMES[%0d]", ports[1]));
+    reg_check(PR_DROP_CAUSE + ports[1], 32'(1 << CAUSE_ECID_ZERO),
+              $sformatf("frame from the second cycle of rx_ready: DROP_CAUSE[%0d]", ports[1]));
+  endtask
+
   task test_reset();
     int busy_lane = seed % NUM_MEMBERS;
     int later_lane = (seed + 1) % NUM_MEMBERS;
@@ -899,6 +941,9 @@
     int later_port = (seed + 2) % NUM_PORTS;
     int wait_cycles = 0;
     vl_frame frame, list[$];
+
+    note("frames in the first two cycles of rx_ready after a reset");
+    ready_after_reset();
 
     note("reset with a lane busy");
     frame_to_lane(busy_port, 12'h5A0 + 12'(seed), 400, busy_lane, frame);
