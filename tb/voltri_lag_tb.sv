@@ -491,6 +491,8 @@ module voltri_lag_tb;
   longint      meas_first [NUM_MEMBERS];
   longint      meas_last [NUM_MEMBERS];
   bit          stall_meas_on /*verilator public*/;
+  bit          watch_pauses /*verilator public*/;    // no member stops inside a frame while its MAC is ready
+  longint      up_pauses;
   longint      stall_cycles [NUM_MEMBERS];
   longint      stall_moves [NUM_MEMBERS];
 
@@ -607,6 +609,12 @@ module voltri_lag_tb;
         up_held_word[m] = word;
       end else begin
         up_held[m] = 0;
+      end
+
+      if (watch_pauses && up_ready[m] && s_up_valid[m] === 1'b0 && up_buffer[m].size() > 0) begin
+        up_pauses++;
+        fail($sformatf("member %0d valid low after %0d bytes of a frame while its MAC is ready, expected a word",
+                       m, up_buffer[m].size()));
       end
 
       if (stall_meas_on && up_ready[m] && member_backlogged(m)) begin
@@ -1471,6 +1479,8 @@ module voltri_lag_tb;
     axi_lock = 0;
     ports_paused = 0;
     stall_meas_on = 0;
+    watch_pauses = 0;
+    up_pauses = 0;
     discards_allowed = 0;
     for (int g = 0; g < NUM_GROUPS; g++) begin
       rx_valid[g] = '0;

@@ -421,6 +421,7 @@
 
     configure_ports(12'h600);
     cnt_refusals = -1;
+    watch_pauses = 1;
     for (int g = 0; g < NUM_GROUPS; g++)
       for (int p = 0; p < NUM_PORTS; p++) begin
         port_flows[g][p].delete();
@@ -532,6 +533,32 @@
       fail($sformatf("member 1 changed partition only %0d times in %0d frames", changes, pair.size()));
 
     check_counters("workload", 0, 0);
+    mixed_line_rate();
+  endtask
+
+  // Every port at line rate with 60- to 400-byte frames, port j to member j,
+  // every MAC ready. Frame ends cut the partitions' buffer reads short, which
+  // must not stop a member inside a frame.
+  task mixed_line_rate();
+    for (int g = 0; g < NUM_GROUPS; g++)
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        port_flows[g][p].delete();
+        flow_turn[g][p] = 0;
+        for (int i = 0; i < 4; i++) port_flows[g][p].push_back(raw_flow(g, p, p, 3));
+      end
+    traffic_min_len = MIN_FRAME;
+    traffic_max_len = 400;
+    traffic_long_pct = 0;
+    traffic_gap_max = MIN_GAP;
+
+    note("every port at line rate with 60- to 400-byte frames, port j to member j");
+    traffic_on = 1;
+    run_cycles(4000);
+    traffic_on = 0;
+    wait_idle();
+    watch_pauses = 0;
+    note($sformatf("%0d frames, %0d pauses inside a frame in the workload run", traffic_frames, up_pauses));
+    check_counters("mixed frames at line rate", 0, 0);
   endtask
 
   // ---------------------------------------------------------------------------
