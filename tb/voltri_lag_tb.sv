@@ -368,6 +368,8 @@ module voltri_lag_tb;
         vl_frame f;
         int i;
         bit last;
+        // valid low in the cycle just before rx_ready rises counts as seen
+        if (rx_valid[g][p] === 1'b0 && rx_ready[g][p] === 1'b1 && !core_reset_active) port_seen_idle[g][p] = 1;
         if (port_frame[g][p] == null && !ports_paused && port_queue[g][p].size() > 0 &&
             port_idle[g][p] >= port_queue[g][p][0].gap && cycle + 1 >= port_start_at[g][p]) begin
           f = port_queue[g][p].pop_front();

@@ -1488,8 +1488,75 @@
         check_moved_buckets(buckets2, 2, 0, 0, "member 2 returned after the reset");
       end
     end
+    ready_at_rise();
     test_mode_resets();
     check_counters("core_reset");
+  endtask
+
+  // One frame on each port, their first bytes one cycle apart from the cycle
+  // after rst_n rises on, so that some begin while agN_rx_ready is still low.
+  // The rise is taken from the ready outputs. A frame that began with ready
+  // low must be lost with nothing counted, and one that began later must be
+  // dropped for E-CID 0 and counted.
+  task ready_at_rise();
+    vl_frame list [NUM_GROUPS][NUM_PORTS];
+    longint rise [NUM_GROUPS];
+    bit seen_before = 0, seen_first = 0;
+
+    note("frames around the rise of rx_ready after a core reset");
+    wait_idle();
+    core_reset_on();
+    run_cycles(int'($urandom_range(2, 39)));
+    core_reset_off();
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      rise[g] = -1;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        port_start_at[g][p] = core_reset_end + 2 + NUM_PORTS * g + p;
+        list[g][p] = send(g, p, raw_flow(g, p), 100);
+      end
+    end
+
+    // rx_ready seen high at a falling edge rose at the rising edge before it
+    while (cycle < core_reset_end + 40) begin
+      bit waiting = 0;
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        if (rise[g] < 0 && rx_ready[g] === 4'hF) begin
+          rise[g] = cycle;
+          if (cycle <= core_reset_end)
+            fail($sformatf("group %0d rx_ready high while rst_n was low", g));
+        end
+        if (rise[g] < 0) waiting = 1;
+      end
+      if (!waiting) break;
+      @(negedge clk);
+    end
+    while (ports_busy()) @(negedge clk);
+    run_cycles(40);
+
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      if (rise[g] < 0) begin
+        fail($sformatf("group %0d rx_ready did not rise within 40 cycles of the core reset", g));
+        continue;
+      end
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        vl_frame f = list[g][p];
+        int after = int'(f.start_cycle - rise[g] - 1);
+        bit taken = (after >= 0);
+        string what = $sformatf("group %0d port %0d, first byte %0d cycles after the first with rx_ready high", g,
+                                p, after);
+        if (after == -1) what = $sformatf("group %0d port %0d, first byte in the last cycle before rx_ready rose", g, p);
+        if (after == 0) what = $sformatf("group %0d port %0d, first byte in the first cycle with rx_ready high", g, p);
+        if (after == -1) seen_before = 1;
+        if (after == 0) seen_first = 1;
+        if (f.state != (taken ? FS_DROPPED : FS_LOST))
+          fail($sformatf("%s: the bench holds it %s", what, f.state.name()));
+        reg_check(part_reg(g, PR_DROP_FRAMES + p), taken ? 1 : 0, {what, ": DROP_FRAMES"});
+        reg_check(part_reg(g, PR_DROP_CAUSE + p), taken ? 32'(1 << CAUSE_ECID_ZERO) : 0, {what, ": DROP_CAUSE"});
+      end
+    end
+    if (!seen_before || !seen_first)
+      fail("no frame began in the last cycle before rx_ready rose, or none in the first after");
+    wait_sweep_done();
   endtask
 
   // With test_mode high the reset ports reach the flip-flops directly, so
