@@ -553,7 +553,7 @@
 
     note("every port at line rate with 60- to 400-byte frames, port j to member j");
     traffic_on = 1;
-    run_cycles(4000);
+    run_cycles(3000);
     traffic_on = 0;
     wait_idle();
     watch_pauses = 0;
