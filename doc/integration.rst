@@ -1,7 +1,7 @@
 Integration of VOLTRI-LAG
 =========================
 
-VOLTRI-LAG is one hard block, ``voltri_lag``, of 3,320.16 x 5,182.38 um in
+VOLTRI-LAG is one hard block, ``voltri_lag``, of 3,320.16 x 5,560.38 um in
 IHP SG13G2. It runs on one clock, ``clk`` at 125 MHz, and one supply pair,
 VDD at 1.2 V and VSS. Inside it stand four copies of the hardened partition
 ``voltri_group`` around a cross-shaped spine that holds the top's own logic,
@@ -96,7 +96,7 @@ for every copy, whatever its orientation.
    * - ``u_group0``
      - northwest
      - R0
-     - 30.00, 2,611.14
+     - 30.00, 2,800.14
      - ``ag0``
      - 0 to 3
      - 0x1000 to 0x13FF
@@ -110,7 +110,7 @@ for every copy, whatever its orientation.
    * - ``u_group2``
      - northeast
      - MY
-     - 1,850.16, 2,611.14
+     - 1,850.16, 2,800.14
      - ``ag2``
      - 8 to 11
      - 0x1800 to 0x1BFF

@@ -23,10 +23,15 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
 # Each Metal5 strap lies halfway between two rails. Over a rail it would
-# block every via from that rail up to TopMetal1.
+# block every via from that rail up to TopMetal1. The straps come every
+# seven rows, three rows above the die's middle row and four below it,
+# because the H-tree's center buffers stand on that row and their via
+# stacks reach only 3 um either side of their pins.
 set row_height 3.78
+set middle_row [expr {int($die_height / 2.0 / $row_height)}]
+set strap_row [expr {($middle_row + 3) % 7}]
 add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch [expr {14 * $row_height}] \
-  -offset [expr {$row_height / 2}] -spacing [expr {7 * $row_height - 2.0}]
+  -offset [expr {($strap_row + 0.5) * $row_height}] -spacing [expr {7 * $row_height - 2.0}]
 
 # TopMetal1 straps come in VDD and VSS pairs 7 um apart, TopMetal2 ones
 # 10 um apart. The pitch is set so that a
