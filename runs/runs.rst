@@ -331,3 +331,25 @@ count of violations left; the kit's DRC deck is in the sign-off run.
      - 0
      - 946,890 um2 of cells
      - not written
+   * - group base 8
+     - voltri_group
+     - af9a245
+     - GDS on the 2,729.16 um outline; router 0 violations after three antenna rounds; whole sign-off run with the kit's extra rules started by ``make signoff SIGNOFF_RECORD=1``
+     - met (sign-off)
+     - 0
+     - -0.027 (sign-off, fast, 6 endpoints)
+     - 0 at global route
+     - 0
+     - 1,416,450 um2 of cells after the ECO
+     - Eighth partition
+   * - group eco 8
+     - voltri_group
+     - af9a245
+     - GDS; whole sign-off run SIGNOFF FAIL on frozen placement (1 resized cell moved), size open (55,196 cells); utilization 52.01%
+     - +0.067 (sign-off)
+     - 0
+     - +0.045 (sign-off, fast)
+     - 
+     - 0
+     - 1,416,450 um2 of cells
+     - Eighth partition
