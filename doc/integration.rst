@@ -17,12 +17,14 @@ the path reports of the flat design (``build/handoff/flat``) and ``make
 htree-report`` the H-tree report (``build/handoff/htree.txt``, short form in
 ``runs/htree.txt``).
 
-Figures below name the run they come from. Most come from the sixth
-build, the partition with its SRAMs clocked from their capture flip-flops'
-gate and the top built on its views, both after their ECO (run records "SRAM
-clocks of voltri_group" and "Routing of voltri_lag, sixth run", and ``make
-flat-timing`` on those databases in runs/flat/eco). Some still come from the
-fourth top, as named.
+Figures below name the run they come from. The outline and the
+partitions' origins are those of the eighth build, the current RTL on its
+own outlines. Most other figures come from the sixth build, of the RTL
+before the repairs of run record "RTL repairs after layout", both levels
+after their ECO (run records "SRAM clocks of voltri_group" and "Routing of
+voltri_lag, sixth run", and ``make flat-timing`` on those databases in
+runs/flat/eco), and some from the fourth top, as named. They will be
+read again from the eighth build once its top is signed off.
 
 Pins
 ----
