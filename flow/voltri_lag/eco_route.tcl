@@ -1,13 +1,11 @@
 # Routing of the nets that an ECO left without wires, sourced with eco_name
 # set to name its reports
 
-# Global routing as route_prep.tcl set it up
-source $::env(FASTROUTE_TCL)
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
-source [file join [file dirname [info script]] strap_columns.tcl]
-set_routing_layers -clock Metal5-TopMetal1
+# Router settings, and the antenna repair that leaves the drawn H-tree
+# nets alone, as the base flow's detailed routing stage has them. On the
+# eighth top the ECO's route left 9 antenna violations, and the stock
+# repair stopped on a drawn net (ANT-0016, clk_north).
+source [file join [file dirname [info script]] route_detail.tcl]
 
 # The incremental router sent the 48 receive nets of u_group2 that got hold
 # buffers round the die (8 mm each, 1.9 pF at their drivers), twice, the
