@@ -353,3 +353,14 @@ count of violations left; the kit's DRC deck is in the sign-off run.
      - 0
      - 1,416,450 um2 of cells
      - Eighth partition
+   * - top base 8
+     - voltri_lag
+     - af9a245
+     - GDS on the 5,560.38 um die; router 0 violations; whole sign-off run SIGNOFF FAIL, 26 checks pass, misses in signoff/pending (setup on 1 scan input endpoint, hold at fast on 5, 5 antenna nets, clock slew at 4 pins, levels from the partition's ECO run)
+     - -0.013 (sign-off; -0.88 estimate at global route)
+     - -0.01
+     - -0.050 (sign-off, fast, 5 endpoints)
+     - 2,300 tiles at global route
+     - 0
+     - 949,550 um2 of cells
+     - Eighth top

@@ -1,0 +1,96 @@
+Eighth top
+==========
+
+The eighth top is the repaired RTL of commit af9a245 built on the eighth
+partition's ECO views (run record "Eighth partition"). The die follows from
+the taller partition, 3,320.16 x 5,560.38 um, 378 um taller than before.
+The base flow now keeps the port buffers of the ``rx_ready`` outputs,
+splits clock drivers over the fanout limit at the tree stage and repairs
+hold at global route with 0.05 ns more margin.
+
+H-tree on the taller die
+------------------------
+
+The first tree stage stopped while drawing the trunk's last net:
+
+::
+
+   htree: clk_htree_trunk_5 drawn, Metal5 at y 931.56, 1858.08, TopMetal1 at x 1647.62
+   Error: cts.tcl, 6 htree: no free Metal5 track or TopMetal1 column for clk_htree_trunk_6
+
+The trunk's end feeds the center buffer and the core's root, both on the
+die's middle row, and their via stacks reach Metal5 tracks only 3 um either
+side of their pins. The Metal5 straps of the top's grid come every seven
+rows from half a row above the die's bottom edge, and on the 5,560.38 um die
+a VDD strap (2,779.19 to 2,781.19 um) lay on that row. On the earlier die
+the nearest strap stood one row away. The grid now sets its Metal5 straps
+three rows above the middle row and four below it, whatever the height of
+the die (flow/voltri_lag/pdn.tcl). The floorplan and placement ran again,
+and the tree stage drew all 29 of its nets.
+
+The tree stage also split the first ``axil_clk`` buffer, which drove all
+32 leaf buffers, into four drivers (``clock_drivers.tcl``).
+
+Placement and routing
+---------------------
+
+Placement put 832,485 um2 of cells in the arm's rows, 43.1% of them.
+Global routing ended with an overflow of 2,300, 2,202 of it on TopMetal1,
+and an estimated setup slack of -0.88 ns on a scan input path. Detailed
+routing took 31 minutes: 21,537 violations to 0, then antenna repair with
+369 and 37 violations, each round routed clean again.
+
+Sign-off of the base
+--------------------
+
+``signoff run signoff/voltri_lag.toml -j 3 --record``: SIGNOFF FAIL, 26
+checks passed. DRC (the kit's main rules), LVS, routing, electrical (19 of
+19), grid, IR drop and the gate-level benches pass. The misses are listed
+in signoff/pending:
+
+::
+
+   fail setup/func/slow_1p08V_125C: -0.013141 ns (at least 0), scan_in[19] to gen_group[0].u_port/group_rx_error[2]$_DFF_P_/SCD; 1 of 16357 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.049512 ns (at least 0), gen_group[1].u_port/group_rx_valid[0]$_DFF_PN0_/Q to u_axil/w_strb[3]$_DFFE_PP_/SCD; 5 of 16341 endpoints miss
+   fail nets: 5 nets break an antenna rule: cfg_rdata[98] on Metal2 at u_regs/_6791_/B1 (ratio 319.11, at most 200.00), ...
+   fail slew/func/typ_1p20V_25C: 169.75 ps (at most 150), gen_group[3].u_port/group_rx_data[5]$_DFF_P_/CLK; 4 of 7904 pins over
+   fail voltri_group: build/signoff/voltri_group_eco_whole/report.json says FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sixth base
+     - eighth base
+   * - setup, func, slow
+     - +0.121 ns
+     - -0.013 ns (1 scan input endpoint)
+   * - hold, fast
+     - -0.004 ns (1 endpoint)
+     - -0.050 ns (5 scan endpoints)
+   * - electrical
+     - fanout 32, 15 outputs without a port buffer
+     - 19 of 19 pass
+   * - antenna
+     - pass
+     - 5 nets
+   * - cell area
+     - 944,760 um2
+     - 949,550 um2
+   * - power, workload
+     - not read here
+     - 323.45 mW
+
+ECO
+---
+
+The first ``make top-eco`` stopped in its first step after routing:
+
+::
+
+   [INFO ANT-0002] Found 9 net violations.
+   [ERROR ANT-0016] Cannot create wire for net clk_north.
+
+The ECO's routing used the stock antenna repair, which takes the drawn
+H-tree nets too. It now sources the base flow's ``route_detail.tcl``,
+whose repair leaves the drawn nets alone, and the ECO was started again.

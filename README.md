@@ -17,9 +17,9 @@ could run dry inside a frame with three or four lanes streaming, and access
 ready did not rise in the first cycle whose byte is taken after a core
 reset (run record "RTL repairs after layout"). Both levels are being laid
 out again from synthesis on outlines derived from the repaired RTL, the
-"eighth build". The partition and its ECO are routed and have their whole
-sign-off runs; the top is in its flow. The design is not signed off, and
-signoff/pending lists every miss with its figure.
+"eighth build". The partition, its ECO and the top's base are routed and
+have their whole sign-off runs; the top's ECO is not finished. The design
+is not signed off, and signoff/pending lists every miss with its figure.
 
 ## Targets and results
 
@@ -42,7 +42,10 @@ estimates.
 | partition ECO keeps the base's placement | frozen | 1 resized cell moved one row: miss, in signoff/pending | partition ECO whole run |
 | partition utilization, final database | 52% | 52.01% on the 1,440 x 2,729.16 um outline: miss by 0.01 points, in signoff/pending | `make check-utilization` on the eighth partition ECO |
 | scan shift through every chain | pass | partition ECO 4 chains, SCAN PASS | `make scan-sim-group`, eighth build |
-| top timing, physical checks, flat timing, H-tree | as in the requirements | not measured on the eighth build yet | top flow in progress |
+| top base: setup and hold, func and shift, slow and fast | 0 ns | setup -0.013 ns on 1 scan input endpoint, hold -0.050 ns at fast on 5 scan endpoints: misses, in signoff/pending | top base whole run, eighth build (run record "Eighth top") |
+| top base: DRC, LVS, routing, electrical, IR drop | clean, 1.5% | all pass (DRC with the kit's main rules), electrical 19 of 19 | same run |
+| top base: antennas, clock slew | clean, 150 ps | 5 nets over the ratio (worst 319 against 200), clock slew 169.75 ps at 4 receive registers: misses, in signoff/pending | same run |
+| top ECO, flat timing, scan shift of the top, H-tree report | as in the requirements | not measured on the eighth build yet | top ECO in progress |
 | partition outline, die | 52%; from the partitions | 1,440 x 2,729.16 um; 3,320.16 x 5,560.38 um | Plan of VOLTRI-LAG, "Outlines" |
 
 The top's figures of the build before the RTL repairs (seventh top ECO,
