@@ -364,3 +364,14 @@ count of violations left; the kit's DRC deck is in the sign-off run.
      - 0
      - 949,550 um2 of cells
      - Eighth top
+   * - top eco 8
+     - voltri_lag
+     - af9a245
+     - GDS; ECO in 43 minutes; whole sign-off run (-j 8) not ended at this record: setup misses on 75 endpoints after a buffer of the ECO's design-rule repair, clock slew at 4 pins; hold, electrical, antennas, routing and frozen pass
+     - -0.751 (sign-off)
+     - -21.17
+     - met (sign-off, fast)
+     - 
+     - 0
+     - not read
+     - Eighth top

@@ -94,3 +94,30 @@ The first ``make top-eco`` stopped in its first step after routing:
 The ECO's routing used the stock antenna repair, which takes the drawn
 H-tree nets too. It now sources the base flow's ``route_detail.tcl``,
 whose repair leaves the drawn nets alone, and the ECO was started again.
+
+The ECO then ran through all its steps in 43 minutes. ``eco_drivers.tcl``
+found nothing to do (0 output buffers, 0 driver copies), since the base
+flow now handles both of its causes. The whole sign-off run of the ECO
+(``signoff run signoff/voltri_lag_eco.toml -j 8 --record``) had, when this
+record was written, passed hold, electrical (19 of 19), antennas, routing,
+frozen, the grid and the gate-level benches, and missed setup and the same
+clock slew as the base:
+
+::
+
+   FAIL  slack        38 of 39 items passed, 215 s
+           fail setup/func/slow_1p08V_125C: -0.75101 ns (at least 0), gen_member[2].u_egress/order_read_ptr[0]$_DFFE_PN0P_/Q to gen_member[2].u_fifo/lane_credit[3]$_DFF_PN0_/D; 75 of 16357 endpoints miss, by 21.17 ns in all
+   FAIL  clocks       11 of 13 items passed, 381 s
+           fail slew/func/typ_1p20V_25C: 169.94 ps (at most 150), gen_group[3].u_port/group_rx_data[5]$_DFF_P_/CLK; 4 of 7904 pins over
+
+On the failing path the ECO's first step put a new buffer,
+``fanout27225`` (``sg13g2_buf_1``), between ``place20819`` and its loads,
+where the base had ``place20819`` (``sg13g2_buf_8``) drive all ten of them
+(599 fF). The new buffer drives 154 fF with a slew of 0.97 ns and takes
+0.87 ns. ``eco_clock.tcl`` repairs design rules on the extraction with a
+20% margin and then repairs setup, but the resizer gives the nets that it
+makes no parasitics (EST-0027), so the setup repair saw one violating
+endpoint where the extraction finds 75. The repair of setup has to follow
+an estimate of the new nets, and run again after the second design-rule
+repair. This is not done yet, and the ECO's misses stand in
+signoff/pending.
