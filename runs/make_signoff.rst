@@ -186,3 +186,21 @@ own, and the steps ran one by one with these times:
 The partition and the top took about 5.5 hours from synthesis to the top
 ECO's final sign-off here. The top's detailed routing (98 minutes) and the
 hold ECO's routing (44 minutes) took most of it.
+
+Eighth build
+------------
+
+``make signoff SIGNOFF_RECORD=1`` ran on the repaired RTL in a build folder
+that began empty, at commits 77553e8 to 90ddd10 (tests and documents
+changed meanwhile, and no flow file of the partition), with ``make
+group-final`` (105 minutes) run just before it. The partition's steps all
+passed. The top stopped at its tree stage, where the H-tree found no Metal5
+track for the trunk's last net on the taller die, and every later top step
+failed at once (runs/signoff/make_signoff_summary.txt). The partition's
+whole runs went on in the background: the ECO's in 37 minutes (SIGNOFF
+FAIL on frozen placement), the base's in 191 minutes, 3.2 hours of it the
+kit's extra DRC rules (SIGNOFF FAIL on size and slack). After the grid was
+mended (run record "Eighth top"), the top's steps ran by hand in the same
+order: ``make top-place`` (13 min), ``make top-cts`` (4 min), ``make
+top-grt`` (10 min), ``make top-final`` (34 min), the base's whole run
+(43 min) and ``make top-eco`` (43 min), twice.

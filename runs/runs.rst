@@ -334,8 +334,8 @@ count of violations left; the kit's DRC deck is in the sign-off run.
    * - group base 8
      - voltri_group
      - af9a245
-     - GDS on the 2,729.16 um outline; router 0 violations after three antenna rounds; whole sign-off run with the kit's extra rules started by ``make signoff SIGNOFF_RECORD=1``
-     - met (sign-off)
+     - GDS on the 2,729.16 um outline; router 0 violations after three antenna rounds; whole sign-off run with the kit's extra rules (``make signoff SIGNOFF_RECORD=1``) SIGNOFF FAIL on size and slack, 26 checks pass, DRC with the extra rules in 3.2 hours
+     - +0.065 (sign-off)
      - 0
      - -0.027 (sign-off, fast, 6 endpoints)
      - 0 at global route

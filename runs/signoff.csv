@@ -1,48 +1,48 @@
 name,figure,value
-voltri_group,bench_cycles,6817
-voltri_group,cell_area_um2,1.26888e+06
-voltri_group,core_area_um2,3.61182e+06
-voltri_group,die_area_um2,3.65783e+06
+voltri_group,bench_cycles,10829
+voltri_group,cell_area_um2,1.41414e+06
+voltri_group,core_area_um2,3.88216e+06
+voltri_group,die_area_um2,3.92999e+06
 voltri_group,excepted_endpoints,0
 voltri_group,exceptions,2
-voltri_group,hold_slack_ns,0.007641
+voltri_group,hold_slack_ns,-0.026874
 voltri_group,period_ns,8
-voltri_group,power_mw,58.6498
-voltri_group,setup_slack_ns,0.225409
-voltri_group,synth_cells,108340
-voltri_group,timed_endpoints,47532
-voltri_group,wire_length_um,3.80304e+06
-voltri_group_eco,bench_cycles,6817
-voltri_group_eco,cell_area_um2,1.26888e+06
-voltri_group_eco,core_area_um2,3.61182e+06
-voltri_group_eco,die_area_um2,3.65783e+06
+voltri_group,power_mw,58.7634
+voltri_group,setup_slack_ns,0.065093
+voltri_group,synth_cells,120113
+voltri_group,timed_endpoints,52100
+voltri_group,wire_length_um,4.43985e+06
+voltri_group_eco,bench_cycles,10829
+voltri_group_eco,cell_area_um2,1.41645e+06
+voltri_group_eco,core_area_um2,3.88216e+06
+voltri_group_eco,die_area_um2,3.92999e+06
 voltri_group_eco,excepted_endpoints,0
 voltri_group_eco,exceptions,2
-voltri_group_eco,hold_slack_ns,0.044648
+voltri_group_eco,hold_slack_ns,0.045103
 voltri_group_eco,period_ns,8
-voltri_group_eco,power_mw,58.6872
-voltri_group_eco,setup_slack_ns,0.225339
-voltri_group_eco,synth_cells,108340
-voltri_group_eco,timed_endpoints,47532
-voltri_group_eco,wire_length_um,3.8031e+06
-voltri_lag,bench_cycles,6135
+voltri_group_eco,power_mw,58.7745
+voltri_group_eco,setup_slack_ns,0.067153
+voltri_group_eco,synth_cells,120113
+voltri_group_eco,timed_endpoints,52100
+voltri_group_eco,wire_length_um,4.44147e+06
+voltri_lag,bench_cycles,9919
 voltri_lag,bench_failover_return_cycles,2230
 voltri_lag,bench_ingress_accept_pct,100
 voltri_lag,bench_stall_words_per_cycle_pct,100
 voltri_lag,bench_uplink_words_per_cycle_pct,100
-voltri_lag,cell_area_um2,944760
-voltri_lag,core_area_um2,1.72063e+07
-voltri_lag,die_area_um2,1.72063e+07
+voltri_lag,cell_area_um2,949550
+voltri_lag,core_area_um2,1.84614e+07
+voltri_lag,die_area_um2,1.84614e+07
 voltri_lag,excepted_endpoints,2548
 voltri_lag,exceptions,4
-voltri_lag,hold_slack_ns,-0.003951
+voltri_lag,hold_slack_ns,-0.049544
 voltri_lag,max_delays_ns,24
 voltri_lag,period_ns,8
-voltri_lag,power_mw,293.114
-voltri_lag,setup_slack_ns,0.12069
-voltri_lag,synth_cells,38347
-voltri_lag,timed_endpoints,35678
-voltri_lag,wire_length_um,4.19844e+06
+voltri_lag,power_mw,323.454
+voltri_lag,setup_slack_ns,-0.013141
+voltri_lag,synth_cells,38315
+voltri_lag,timed_endpoints,35614
+voltri_lag,wire_length_um,4.44721e+06
 voltri_lag_eco,bench_cycles,6135
 voltri_lag_eco,bench_failover_return_cycles,2230
 voltri_lag_eco,bench_ingress_accept_pct,100
