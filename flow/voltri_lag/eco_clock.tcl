@@ -77,6 +77,13 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # once more on placement estimates, which every net has.
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+# Setup is repaired once more on those estimates, because the first repair
+# saw the new nets as no wire. On the eighth top it left an sg13g2_buf_1
+# before 154 fF (0.87 ns) in member 2's egress, 0.75 ns short at sign-off.
+set_case_analysis 0 $test_ports
+repair_timing -setup -setup_margin 0.05 -verbose
+unset_case_analysis $test_ports
 foreach inst $held {
   $inst setDoNotTouch 1
 }
