@@ -98,8 +98,8 @@ whose repair leaves the drawn nets alone, and the ECO was started again.
 The ECO then ran through all its steps in 43 minutes. ``eco_drivers.tcl``
 found nothing to do (0 output buffers, 0 driver copies), since the base
 flow now handles both of its causes. The whole sign-off run of the ECO
-(``signoff run signoff/voltri_lag_eco.toml -j 8 --record``) had, when this
-record was written, passed hold, electrical (19 of 19), antennas, routing,
+(``signoff run signoff/voltri_lag_eco.toml -j 8 --record``, stopped before
+its DRC when the second ECO started) passed hold, electrical (19 of 19), antennas, routing,
 frozen, the grid and the gate-level benches, and missed setup and the same
 clock slew as the base:
 
@@ -119,5 +119,29 @@ where the base had ``place20819`` (``sg13g2_buf_8``) drive all ten of them
 makes no parasitics (EST-0027), so the setup repair saw one violating
 endpoint where the extraction finds 75. The repair of setup has to follow
 an estimate of the new nets, and run again after the second design-rule
-repair. This is not done yet, and the ECO's misses stand in
-signoff/pending.
+repair. ``eco_clock.tcl`` now repairs setup once more after its second
+design-rule repair, on placement estimates of every net (commit 04fe7d6).
+That repair found 26 endpoints and ended with an estimate of -0.508 ns on
+the scan input path, which sign-off reads as met.
+
+The second ECO took 43 minutes again. Its whole run had, when this record
+was written, passed setup and hold in every mode and corner (slack 39 of
+39 items), electrical, antennas, routing, frozen, equivalence and the
+gate-level benches, with the clock slew at 4 pins still open. Its DRC and
+LVS had not ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first ECO
+     - second ECO
+   * - setup, func, slow
+     - -0.751 ns, 75 endpoints
+     - met
+   * - hold, fast
+     - met
+     - met
+   * - clock slew, typical
+     - 169.94 ps at 4 pins
+     - 169.94 ps at 4 pins

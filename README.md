@@ -18,8 +18,10 @@ ready did not rise in the first cycle whose byte is taken after a core
 reset (run record "RTL repairs after layout"). Both levels are being laid
 out again from synthesis on outlines derived from the repaired RTL, the
 "eighth build". The partition, its ECO and the top's base are routed and
-have their whole sign-off runs; the top's ECO is not finished. The design
-is not signed off, and signoff/pending lists every miss with its figure.
+have their whole sign-off runs, and the top's ECO meets setup and hold in
+every mode and corner; its DRC and LVS, flat timing and the top's own
+checks are not run yet. The design is not signed off, and signoff/pending
+lists every miss with its figure.
 
 ## Targets and results
 
@@ -45,9 +47,9 @@ estimates.
 | top base: setup and hold, func and shift, slow and fast | 0 ns | setup -0.013 ns on 1 scan input endpoint, hold -0.050 ns at fast on 5 scan endpoints: misses, in signoff/pending | top base whole run, eighth build (run record "Eighth top") |
 | top base: DRC, LVS, routing, electrical, IR drop | clean, 1.5% | all pass (DRC with the kit's main rules), electrical 19 of 19 | same run |
 | top base: antennas, clock slew | clean, 150 ps | 5 nets over the ratio (worst 319 against 200), clock slew 169.75 ps at 4 receive registers: misses, in signoff/pending | same run |
-| top ECO: setup and hold | 0 ns | hold met; setup -0.751 ns on 75 endpoints of member 2's egress and FIFO, behind a buffer that the ECO's design-rule repair added: miss, in signoff/pending | top ECO whole run, eighth build, partial at this commit (run record "Eighth top") |
-| top ECO: electrical, antennas, routing, frozen, gate-level benches | clean | all pass; clock slew as the base | same run |
-| top DRC and LVS after the ECO, flat timing, scan shift of the top, H-tree report, hand-off | as in the requirements | not measured on the eighth build yet | |
+| top ECO: setup and hold, func and shift, slow and fast | 0 ns | met in every mode and corner (slack 39 of 39 items) | top ECO whole run, eighth build, second ECO (commit 04fe7d6), partial at this commit (run record "Eighth top") |
+| top ECO: electrical, antennas, routing, frozen, gate-level benches, equivalence | clean | all pass; clock slew 169.94 ps at 4 receive registers: miss, in signoff/pending | same run |
+| top DRC and LVS after the ECO, flat timing, scan shift of the top, H-tree report, hand-off | as in the requirements | not measured on the eighth build yet | the ECO's whole run was still in DRC at this commit |
 | partition outline, die | 52%; from the partitions | 1,440 x 2,729.16 um; 3,320.16 x 5,560.38 um | Plan of VOLTRI-LAG, "Outlines" |
 
 The top's figures of the build before the RTL repairs (seventh top ECO,
@@ -85,11 +87,10 @@ RTL before the repairs and of its databases.
 
 ## Next steps
 
-- Top ECO of the eighth build: repair setup after an estimate of the new
-  nets in eco_clock.tcl, and mend the clock slew at the east receive
-  registers; then its whole sign-off run, flat timing, scan shift, H-tree
-  report, hand-off and `make checks`. `eco_drivers.tcl` changes nothing on
-  this base and can leave the ECO.
+- Top ECO of the eighth build: its whole sign-off run to the end (DRC,
+  LVS, record), the clock slew at the east receive registers, then flat
+  timing, scan shift, H-tree report, hand-off and `make checks`.
+  `eco_drivers.tcl` changes nothing on this base and can leave the ECO.
 - Bring the partition under the size bar and the utilization limit (clock
   gates on the lane buffer entries, then a new outline and layout), and
   have eco_slew.tcl size a driver only where the stronger cell fits at its
