@@ -15,7 +15,7 @@ The RTL was repaired after the first sign-off (commit af9a245): the round
 robins' and the row rotation's two-bit indices were signed, an egress lane
 could run dry inside a frame with three or four lanes streaming, and access
 ready did not rise in the first cycle whose byte is taken after a core
-reset (run record "RTL repairs after layout"). Both levels are being laid
+reset (run record "RTL repairs after layout"). Both levels were laid
 out again from synthesis on outlines derived from the repaired RTL, the
 "eighth build". The partition, its ECO and the top's base are routed and
 have their whole sign-off runs, and the top's ECO meets setup and hold in
@@ -26,8 +26,8 @@ lists every miss with its figure.
 ## Targets and results
 
 Figures name the run that made them. The "eighth build" is this layout,
-of the RTL at commit af9a245 (partition: run record "Eighth partition";
-its figures come from `make signoff SIGNOFF_RECORD=1`, whose whole runs are
+of the RTL at commit af9a245 (run records "Eighth partition" and "Eighth
+top"; the partition's figures come from `make signoff SIGNOFF_RECORD=1`, whose whole runs are
 in build/signoff/NAME_whole). Figures from placement or synthesis are
 estimates.
 
@@ -39,7 +39,7 @@ estimates.
 | mutants caught, all / control | 85% / 70% | partition 27 of 30 and 20 of 20 (90%, 100%); top 100% and 95% | same runs |
 | no control output unknown, frames from all 16 ports leave defined | none | XCHECK PASS after 1,440 cycles | `make xcheck`; `make xcheck-faults` catches both planted faults |
 | synthesized partition cells | 51,000 (1.5 x 34,000) | 55,196, buffers and ties aside: miss, in signoff/pending | partition whole runs |
-| partition setup and hold, func and shift, slow and fast | 0 ns | ECO +0.067 ns (func, slow) and +0.045 ns (fast); base setup met, hold -0.027 ns on 6 endpoints (pending) | partition whole runs, eighth build |
+| partition setup and hold, func and shift, slow and fast | 0 ns | ECO +0.067 ns (func, slow) and +0.045 ns (fast); base +0.065 ns and -0.027 ns on 6 endpoints (pending) | partition whole runs, eighth build |
 | partition DRC, LVS, antennas, routing, electrical, IR drop | clean, 1.5% | ECO: all pass (DRC with the kit's main rules), IR drop 0.08% | partition ECO whole run |
 | partition ECO keeps the base's placement | frozen | 1 resized cell moved one row: miss, in signoff/pending | partition ECO whole run |
 | partition utilization, final database | 52% | 52.01% on the 1,440 x 2,729.16 um outline: miss by 0.01 points, in signoff/pending | `make check-utilization` on the eighth partition ECO |
