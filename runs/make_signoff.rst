@@ -235,3 +235,15 @@ simulations in the background. ``make checks`` then passed on the ECO
 databases: utilization 51.9%, widest plain channel 39.90 um, hold buffers
 2.71% and 1.88% of the cell area, grid current at 0.24 and 0.43 of the
 DC limits.
+
+Flat timing then missed insertion, flat skew and three scan-input setup
+paths, all from the top (run record "Tenth top", "Flat timing repair").
+The top ECO got a last step, ``eco_flat.tcl``, which ran by hand on the
+ECO's database as ``make top-eco-flat`` runs it (6 minutes, then 5 for the
+report and GDS), and the ECO's stamp was then renewed with ``make
+adopt-stamps LEVEL=top-eco``. The steps after the top ECO ran again: the
+ECO's extraction (2 minutes), its whole run (``-j 8 --record``, 41
+minutes, SIGNOFF PASS, 31 checks), ``make flat-timing`` (10 minutes, every
+session passes), ``make htree-report``, ``make checks`` (every check
+passes, hold buffers 1.87% of the top's cell area), ``make handoff`` and
+the top's scan shift simulation.

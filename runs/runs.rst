@@ -441,3 +441,14 @@ count of violations left; the kit's DRC deck is in the sign-off run.
      - 0
      - 955,180 um2 of cells
      - Tenth top
+   * - top eco 10, flat step
+     - voltri_lag
+     - c21f62e
+     - GDS; ``eco_flat.tcl`` on the ECO's database: one delay cell off ``clk_port0``, 12 port buffers, 2 repeaters, router 0 violations; whole run (``-j 8 --record``) SIGNOFF PASS, 31 checks; flat timing passes (insertion 5.043 ns, flat skew 0.776 ns)
+     - +0.060 (sign-off); +0.048 flat
+     - 0
+     - +0.053 (sign-off, fast); +0.042 flat
+     - 
+     - 0
+     - 955,503 um2 of cells
+     - Tenth top

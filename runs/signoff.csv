@@ -48,16 +48,16 @@ voltri_lag_eco,bench_failover_return_cycles,2230
 voltri_lag_eco,bench_ingress_accept_pct,100
 voltri_lag_eco,bench_stall_words_per_cycle_pct,100
 voltri_lag_eco,bench_uplink_words_per_cycle_pct,100
-voltri_lag_eco,cell_area_um2,955182
+voltri_lag_eco,cell_area_um2,955503
 voltri_lag_eco,core_area_um2,1.85116e+07
 voltri_lag_eco,die_area_um2,1.85116e+07
 voltri_lag_eco,excepted_endpoints,2542
 voltri_lag_eco,exceptions,4
-voltri_lag_eco,hold_slack_ns,0.053487
+voltri_lag_eco,hold_slack_ns,0.052608
 voltri_lag_eco,max_delays_ns,24
 voltri_lag_eco,period_ns,8
 voltri_lag_eco,power_mw,327.17
-voltri_lag_eco,setup_slack_ns,0.038182
+voltri_lag_eco,setup_slack_ns,0.059741
 voltri_lag_eco,synth_cells,38315
 voltri_lag_eco,timed_endpoints,35611
-voltri_lag_eco,wire_length_um,4.4633e+06
+voltri_lag_eco,wire_length_um,4.4632e+06

@@ -105,17 +105,88 @@ Flat timing
    FAIL: flat skew as arrival spread 0.850 ns over 52708 flip-flops, limit 0.800 ns (0.850 ns with the SRAM clock pins)
    pass: top mean arrival 4.466 ns against the partitions' 4.484 ns: -0.018 ns, limit 0.100 ns
 
-The H-tree report (runs/htree.txt) gives the cause of both clock misses.
 The partition's registers arrive 2.309 to 3.084 ns after its tap at slow
 (mean 2.766 ns), against 1.756 to 2.163 ns (mean 1.987 ns) in the sixth
-build. The 64 entry clock gates of the lane buffers each drive a tree of
-their own, and the partition's tree came out deeper and wider in arrival;
-which branches set the first and the last arrival has not been read yet.
-The top's registers follow the partitions' mean, as the
-plan asks, so the latest partition register sets the insertion, and the
-spread inside the partition sets the skew. Neither can be mended at the
-top. The three setup misses are scan inputs timed in func mode; the top's
-own run, with the partition's timing view, reads them as met, so the
-view and the flat design disagree by about 0.4 ns at those pins. Both
-stand in signoff/pending under ``flat-timing``.
+build, because the 64 entry clock gates of the lane buffers each drive a
+tree of their own. The partition alone spans 4.027 to 4.802 ns in the flat
+design, 0.775 ns, which is still inside the skew limit. Both clock misses
+came from the top, as the next section shows.
+
+Flat timing repair
+------------------
+
+The late register is a top one. Only two top registers arrived after
+4.74 ns, ``gen_group[0].u_port/top_crd_match[0]`` and ``[1]``, which the
+placer had put beside the credit decoder at y 1,844 um, 2.2 mm south of
+their partition pins. Their leaf buffer hangs on a buffer of the
+``clk_port0`` tree 1.85 mm away::
+
+   4.573 ^ clkbuf_3_2_1_clk_port0/X (sg13g2_buf_16)       5 loads, 0.479 pF
+   4.815 ^ clkbuf_leaf_39_clk_port0/A    slew 0.478 ns
+   5.106 ^ clkbuf_leaf_39_clk_port0/X
+   5.121 ^ gen_group[0].u_port/top_crd_match[1]$_DFF_PN0_/CLK
+
+So the wire and the slow edge it gives the leaf cost 0.39 ns, and these
+two registers set both the insertion and the flat skew (4.877 ns at the
+midpoint against the partitions' earliest register at 4.027 ns). A
+repeater on that wire gains less than 0.1 ns, because a buffer here
+takes 0.12 ns, so the whole root is moved instead. The new last step of
+the top ECO (``flow/voltri_lag/eco_flat.tcl``) takes delay cells off a
+port or edge root, next to its tree, while its latest register arrives
+more than 0.32 ns after its target, the margin by which the partition's
+own latest register follows its mean. On the flow's extraction
+``clk_port0`` lost its last delay cell, an ``sg13g2_buf_2``::
+
+   eco_flat: clk_port0 loses clk_port0_delay4 (sg13g2_buf_2)
+   eco_flat: clk_port0 latest register from 4.734 to 4.624 ns, mean 4.283 ns, target 4.388 ns, 1 cells removed
+
+The three setup misses are scan inputs that the top times in func against
+the partition's view. The view's setup at an input is one number, taken
+at a sharp edge, but three of the failing nets reached the partition with
+0.9 to 1.3 ns of slew, and ten of the scan input ports on the south edge
+had lost their port buffers to a wire repeater up to 1.8 mm north, so the
+SDC's external ``sg13g2_buf_2`` drove that wire::
+
+   0.703    9.389 ^ scan_in[2] (in)                      0.282 pF, slew 0.898 ns
+   0.527   10.320 ^ place24685/X (sg13g2_buf_4)          0.582 pF
+   0.512   10.832 ^ u_group0/scan_in[2] (voltri_group)   slew 1.276 ns
+   0.984   11.837 ^ u_group0/hold32861/X (sg13g2_dlygate4sd3_1)
+
+The same step gives each input port on the north or south edge whose
+nearest cell is over 100 um away a buffer in the row at its pin (12
+ports: ten scan inputs and ``up_link_up[2]``, ``up_link_up[3]``), and puts
+a repeater halfway along each partition input whose slew is over 0.8 ns
+with under 1 ns of setup slack in the top's view (``u_group0/scan_in[2]``
+and ``[3]``). Its routing of 15 nets ended with no violation and no
+antenna. The step ran by hand on the ECO's database, as ``make
+top-eco-flat`` runs it, in 6 minutes, and the report and GDS steps in 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat timing, func at slow
+     - before
+     - after
+   * - setup WNS
+     - -0.399 ns (3 endpoints)
+     - +0.048 ns (up1_tx_ready to a member egress register)
+   * - worst setup through a partition pin
+     - -0.399 ns
+     - +0.312 ns (scan_in[11])
+   * - insertion
+     - 5.121 ns (top register)
+     - 5.043 ns (partition register)
+   * - flat skew as arrival spread
+     - 0.850 ns
+     - 0.776 ns
+   * - top registers, mean and latest
+     - 4.466 and 4.877 ns
+     - 4.463 and 4.776 ns
+   * - hold WNS, func at fast
+     - +0.042 ns
+     - +0.042 ns
+
+Shift and fast pass as before (runs/flat/eco). The skew now rests on the
+partition's own spread, 24 ps inside the limit, so a later partition
+layout must keep its tree as it is or make it narrower.
 

@@ -9,7 +9,7 @@ The specification is doc/interface.rst, the plan doc/plan.rst, the
 integration notes doc/integration.rst and the review table
 doc/design_review.rst.
 
-![voltri_lag routed, tenth build before its ECO: the four partitions, the spine between them and the top's clock wiring with the drawn H-tree](runs/voltri_lag_routed.png)
+![voltri_lag routed, tenth build after its ECO: the four partitions, the spine between them and the top's clock wiring with the drawn H-tree](runs/voltri_lag_routed.png)
 
 The RTL was repaired after the first sign-off (commit af9a245, run record
 "RTL repairs after layout"), and the 16-word lane buffers it brought put
@@ -17,11 +17,11 @@ the partition over the size check. Each lane buffer entry now has a clock
 gate of its own (commit c21f62e), and both levels were laid out again from
 synthesis on outlines derived from a first layout of that RTL: the "tenth
 build" (run records "Ninth and tenth partition" and "Tenth top").
-The partition's ECO is SIGNOFF PASS (29 checks), and the top's ECO
-is SIGNOFF PASS as well (31 checks, levels among them). Flat timing across both levels misses the insertion limit
-(5.121 ns against 5.1), the flat skew (0.850 ns against 0.8) and setup on
-3 scan-input paths in func, so the design is not signed off;
-signoff/pending lists every miss with its figure.
+The partition's ECO is SIGNOFF PASS (29 checks), the top's ECO is SIGNOFF
+PASS as well (31 checks, levels among them), and flat timing across both
+levels passes in every mode and corner, with insertion, skew and tap
+spread inside their limits. The base configurations of both levels keep
+rows in signoff/pending for the misses that their ECOs repair.
 
 ## Targets and results
 
@@ -46,11 +46,11 @@ synthesis are estimates.
 | scan shift through every chain | pass | partition ECO 4 chains, SCAN PASS; top 20 chains, SCAN PASS (5,666 cycles) | `make scan-sim-group`, `make scan-sim-top` |
 | top base: setup and hold, func and shift, every corner | 0 ns | setup -0.279 ns on 1 egress endpoint, hold -0.148 ns (slow) to -0.089 ns (fast) on up to 10 scan endpoints, which the ECO repairs (pending rows of the base) | top base whole run, tenth build: SIGNOFF FAIL on slack alone, 29 checks pass |
 | top base: DRC, LVS, antennas, routing, electrical, clocks, IR drop | clean, 150 ps clock slew | all pass | same run |
-| top ECO: setup and hold, every mode and corner | 0 ns | met (slack 39 of 39 items) | top ECO whole run, tenth build |
+| top ECO: setup and hold, every mode and corner | 0 ns | met (slack 39 of 39 items), setup +0.060 ns, hold +0.053 ns | top ECO whole run, tenth build with the flat-timing step |
 | top ECO: electrical, clocks, antennas, routing, frozen, gate-level benches, equivalence, levels | clean | all pass: SIGNOFF PASS, 31 checks, DRC with the kit's main rules and LVS among them | same run |
-| flat setup and hold across both levels, func and shift, slow and fast | 0 ns | hold met in all four sessions (worst +0.042 ns, fast); setup met in shift and at fast, -0.399 ns at slow in func on 3 scan inputs into a partition's first chain flip-flop: miss, in signoff/pending | `make flat-timing`, tenth build (runs/flat/eco) |
-| tap arrivals within 120 ps; insertion 5.1 ns; skew 0.8 ns | as given | tap spread 0.001 ns; insertion 5.121 ns and flat skew 0.850 ns: misses, in signoff/pending | same run; `make htree-report` (runs/htree.txt) |
-| utilization, channels, hold-buffer area, grid current density | 52%, 40 um, 10%, DC limits | 51.9%; 39.90 um; 2.71% (partition) and 1.88% (top); 0.24 and 0.43 of the limits | `make checks` on the tenth build's ECO databases |
+| flat setup and hold across both levels, func and shift, slow and fast | 0 ns | setup +0.048 ns (func, slow), hold +0.042 ns (fast); every session passes | `make flat-timing` on the tenth build after the top's flat-timing step (runs/flat/eco) |
+| tap arrivals within 120 ps; insertion 5.1 ns; skew 0.8 ns | as given | tap spread 0.001 ns; insertion 5.043 ns; flat skew 0.776 ns | same run; `make htree-report` (runs/htree.txt) |
+| utilization, channels, hold-buffer area, grid current density | 52%, 40 um, 10%, DC limits | 51.9%; 39.90 um; 2.71% (partition) and 1.87% (top); 0.24 and 0.43 of the limits | `make checks` on the tenth build's ECO databases |
 | partition outline, die | 52%; from the partitions | 1,440 x 2,736.72 um; 3,320.16 x 5,575.50 um | Plan of VOLTRI-LAG, "Outlines" |
 
 The figures of earlier builds are in runs/runs.rst and their run records.
@@ -75,6 +75,14 @@ Changes of the tenth build beyond the lane buffers:
   with receive registers 1.4 mm away, whose clock slew read 170 ps.
 - The top's base flow allows four rounds of antenna repair after
   detailed routing.
+- The top ECO ends with flow/voltri_lag/eco_flat.tcl. A port root whose
+  latest register arrives more than 0.32 ns after its target loses delay
+  cells, and the scan inputs that lost their port buffers, or that reach a
+  partition with over 0.8 ns of slew, get a buffer at the pin or a
+  repeater. Two far port registers of partition 0 had set the flat
+  insertion and skew, and the partition's views, whose input setups are
+  single numbers, read 0.69 ns more slack at the slow scan inputs than
+  the flat design (run record "Tenth top", "Flat timing repair").
 
 The base configurations of both levels miss setup and hold on the
 sign-off extraction, and their ECOs repair them; those rows stand in
@@ -82,29 +90,25 @@ signoff/pending. The partition flow still uses the kit's wire values,
 which put long nets below their extraction.
 
 The entry clock gates deepened the partition's clock tree. Its registers
-now arrive 2.31 to 3.08 ns after its tap at slow (mean 2.77 ns, 0.78 ns
-later than before the lane buffers grew), so the flat insertion (5.121 ns)
-and skew (0.850 ns) are over their limits. The three flat setup misses
-are scan inputs timed in func mode into a partition's first chain
-flip-flop, whose budget the top's run, with the partition's timing view,
-reads as met.
+arrive 2.31 to 3.08 ns after its tap at slow (mean 2.77 ns), and their
+spread inside one partition (0.775 ns in the flat design) now sets the
+flat skew, 24 ps inside its limit.
 
 ## Release
 
-Release 1.0 is not made. The release runs made so far (runs/signoff/
+Release 1.0 is not made yet. The release runs made so far (runs/signoff/
 voltri_group_eco_release*.txt and voltri_lag_eco_release*.txt) are of the
 RTL before the repairs and of its databases.
 
 ## Next steps
 
-- Shorten the partition's tree under the entry clock gates (a tree
-  balanced over gated and free registers, or the gates nearer their
-  entries), to bring the flat insertion and skew back under their limits.
-- Give the scan inputs margin at the partition pins in func mode, where
-  the flat design reads 0.4 ns less than the partition's timing view.
+- Release 1.0: both release runs at one commit.
+- Shorten the partition's tree under the entry clock gates, to win back
+  margin on the flat skew and insertion.
 - Fit the partition flow's wire values to its extraction, as the top's
   are, so that the base repairs its long wires itself.
-- Release 1.0: both release runs at one commit.
+- Give partition inputs a slew limit in the top's flow, so that the
+  views' single setup figures hold without the ECO's repeaters.
 
 ## Use
 
