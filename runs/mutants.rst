@@ -496,3 +496,147 @@ the last is in the top's control draw (build/so-mut-top-final).
        only when its stage 1 takes the access, which needs ``sw_pending``,
        set at that same edge from the registered ``sw_start``, so both
        designs hand the table the same member.
+
+Survivors 21 and 24
+-------------------
+
+The draw of the tenth partition build catches 28 of 30 and 20 of 20, with
+mutant 16 (``u_reader.refund`` never reset) proved equivalent and replaced.
+Its two survivors are mutants 20 and 23 of the table above under new
+numbers::
+
+    note: survivor 21 (all): rtl/group/vg_rx_parser.sv:268: g_port[0].u_parser.frame_runt is never reset
+    note: survivor 24 (all): rtl/group/vg_scheduler.sv:72: bit 2 of the value after 'if (refused && (active_queue == QUEUE_BITS'(q))) begin' inverted, in the logic of u_scheduler.block_timer (Yosys's $mux, pin Y, bit 2 of 6)
+
+Neither changes an output after the first reset, so we added no test and
+the bench is unchanged.
+
+Mutant 21 ties off the reset of ``frame_runt`` in port 0's parser, so the
+flag keeps its last value, or its start value, through a reset. While the
+port is in reset ``armed`` is 0 and holds ``byte_valid`` low, so the flag
+is not written there either. Its only reader is the writer, which copies it
+into ``desc_runt`` at an edge n where ``take_valid`` and ``take_last`` are
+high for port 0. Working back from such a read:
+
+1. ``take_valid`` and ``take_last`` were loaded at edge n-1 from a pick of
+   port 0, whose packer head entry was valid and had ``last`` set.
+2. A packer entry becomes valid only at an edge that writes it. The tag
+   words are written with ``last`` low, and a frame word carries ``last``
+   only when it is written at the frame's last byte, with ``byte_valid`` and
+   ``in_last`` high. The parser writes ``frame_runt`` at that same edge. The
+   entry can be picked in the next cycle at the earliest, so the write is at
+   edge n-2 or before.
+3. The parser, the packer and the writer take their resets from unit reset
+   registers that copy ``rst_n`` at every edge, and in test mode all of
+   them are ``rst_n`` itself. A reset therefore clears ``entry_valid``,
+   ``take_valid`` and ``take_last`` together with the flag of the real
+   design.
+
+Every read after a reset thus follows a write made after that reset, from
+the same index in both designs. Before the first reset the two designs do
+not differ, since only the reset is missing.
+
+Mutant 24 inverts bit 2 of the next value of ``block_timer[3]`` (queue 3,
+port 1 class 1). The multiplexer named in the note is the outer one of the
+if chain, so every next value is inverted, held values included, and not
+only the reload. A refusal sets ``blocked[3]`` in both designs and loads 63,
+or 59 in the mutant. At each later edge without a completion the real count
+steps down by one and the mutant's goes from x to (x - 1) xor 4. The upper
+three bits of the two counts stay equal, and the mutant's lower three bits
+run 3, 6, 1, 4, 7, 2, 5, 0 where the real ones run 7 down to 0, with the
+borrow into bit 3 at the same step. Both counts therefore first reach 0
+after the 63rd edge and ``blocked[3]`` falls at the 64th in both, the wait
+of 64 cycles that Interface of VOLTRI-LAG gives in section "Member table
+and failover". A completion clears ``blocked[3]`` at the same edge in both
+designs. While the queue is not blocked the mutant's count runs round 4, 7,
+2, 5 and 0, but the count is read only by its own next value and by the
+clear of ``blocked[3]``, which is already low, and the next refusal reloads
+it in both. We also enumerated every joint state of the real and the mutated
+logic of one queue that a reset can reach, under every sequence of
+refusals and completions. There are 1,092, and ``blocked`` is equal in all
+of them.
+
+We checked both arguments in simulation on a copy of the RTL outside the
+repository. With each mutation applied by hand, all ten runs pass, from a
+start of zeros and from all ones (the start of the mutants check). A second
+build placed a renamed copy of the mutated partition next to ``dut`` on the
+same input pins and compared every output at every falling edge, starting
+three edges after ``rst_n`` first falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - start
+     - cycles compared
+     - outputs different
+     - mutated register different
+     - refusals of queue 3
+   * - 21
+     - zeros
+     - 95,515
+     - 0
+     - 0
+     - 38
+   * - 21
+     - all ones
+     - 95,459
+     - 0
+     - 11,610
+     - 145
+   * - 24
+     - zeros
+     - 95,515
+     - 0
+     - 76,010
+     - 38
+   * - 24
+     - all ones
+     - 95,459
+     - 0
+     - 74,286
+     - 145
+
+``blocked[3]`` never differed under mutant 24. From a start of zeros the
+runs never reset port 0 while its flag was set, so mutant 21 was exercised
+only from all ones, where the flag stays at 1 after the power-on reset
+until the port's first frame ends. As a check of the comparison we built
+the variant that the note's wording suggests, which changes only the reload
+to 59 and so shortens the wait to 60 cycles. It gave different outputs in
+the ``refusals`` and ``random`` runs::
+
+    MISMATCH cycle 653: ... req_valid=0/1 req_bucket=ee/aa req_cells=02/02 req_words=011/011 ...
+
+The bench itself passes on that variant from both starts. In the
+``refusals`` run the real partition puts a refused queue's next request
+on the pins 68 to 82 cycles after the refusal, so a wait 4 cycles shorter
+still meets the bound of 64 that the bench checks. The interface gives no
+latency from the end of the wait to the next request, so the bench cannot
+hold that variant to an exact figure from the specification. It is not in
+the draw.
+
+The figures come from these runs, made once before and once after this
+record was written, with the same results::
+
+    signoff run signoff/voltri_group.toml --only lock,design,bench -j 2 --out /tmp/mut-signoff-1
+    signoff run signoff/voltri_group.toml --only bench,mutants -j 2 --out /tmp/mut-signoff-2
+    signoff run signoff/voltri_group.toml --only lock,design,bench -j 2 --out /tmp/mut-signoff-3
+    signoff run signoff/voltri_group.toml --only bench,mutants -j 2 --out /tmp/mut-signoff-4
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design
+     - 2 of 2 and 14 of 14 items
+   * - bench
+     - 10 of 10 runs pass, 95,527 cycles, ``workload`` 10,829
+   * - mutants, all
+     - 28 of 30 (93.3%), survivors 21 and 24
+   * - mutants, control
+     - 20 of 20
+
+No run of the bench changed, so the cycle counts are the same before and
+after. Coverage and the gate-level bench were not run again, since neither
+the RTL nor the bench changed.
