@@ -17,14 +17,13 @@ the path reports of the flat design (``build/handoff/flat``) and ``make
 htree-report`` the H-tree report (``build/handoff/htree.txt``, short form in
 ``runs/htree.txt``).
 
-Figures below name the run they come from. The outline and the
-partitions' origins are those of the tenth build, the current RTL on its
-own outlines. Most other figures come from the sixth build, of the RTL
-before the repairs of run record "RTL repairs after layout", both levels
-after their ECO (run records "SRAM clocks of voltri_group" and "Routing of
-voltri_lag, sixth run", and ``make flat-timing`` on those databases in
-runs/flat/eco), and some from the fourth top, as named. They will be
-read again from the tenth build once its top is signed off.
+Every figure below is of the tenth build, the current RTL on its own
+outlines, and names the run it comes from. Timing, clock, scan and power
+figures are those of the ECO databases of both levels, which are the ones
+handed off. The misses of the two base databases, which the ECOs repair,
+are given under Open items. The pins and the partitions' origins are read
+from the tenth top's ECO DEF, and the strap pitch from
+``flow/voltri_lag/pdn.tcl`` on the tenth die.
 
 Pins
 ----
@@ -125,9 +124,8 @@ for every copy, whatever its orientation.
      - 0x1C00 to 0x1FFF
 
 The origins are those that ``flow/voltri_lag/floorplan.tcl`` gives on the
-current outlines, as read from a top rebuilt on these sources up to global
-routing. ``make handoff`` writes those of the closing build, read from the
-top's DEF, into ``voltri_group/orientation.txt``.
+current outlines, as the tenth top's ECO DEF holds them. ``make handoff``
+reads them from the top's DEF into ``voltri_group/orientation.txt``.
 
 Clocks and resets
 -----------------
@@ -150,38 +148,44 @@ its own for AXI4-Lite.
      - limit
      - run
    * - tap of ``u_group0`` to ``u_group3``
-     - 1.622, 1.625, 1.623, 1.626 ns
+     - 1.718, 1.718, 1.719, 1.718 ns
      -
-     - flat timing of the seventh top ECO on the sixth partition ECO
-       (runs/flat/eco, func, slow)
+     - flat timing of the tenth build after both ECOs (runs/flat/eco, func,
+       slow)
    * - spread of the four taps
-     - 0.003 ns
+     - 0.001 ns
      - 0.120 ns
      - the same
    * - partition registers from the tap, mean
-     - 1.973 ns
+     - 2.766 ns (2.765 ns in ``u_group1``)
      -
-     - the partition's ECO database on its sign-off extraction (``make
-       group-abstract``)
+     - ``make htree-report`` on the tenth build (runs/htree.txt)
    * - insertion, latest register
-     - 4.221 ns, a partition port register in the top
+     - 5.043 ns (late), a lane buffer register of ``u_group2``
      - 5.1 ns
-     - the same
+     - flat timing of the tenth build (runs/flat/eco, func, slow)
    * - top registers against the partitions'
-     - 3.614 against 3.610 ns
+     - 4.463 against 4.484 ns
      - 0.1 ns apart
      - the same
    * - arrivals at fast, each partition's first and last flip-flop and SRAM
        clock pins, the H-tree's wire by layer
-     - taps at fast 0.706 to 0.708 ns; partition registers 0.777 to 0.992 ns
-       from the tap at fast, their SRAM clock pins 0.872 to 0.893 ns
+     - taps at fast 0.741 to 0.742 ns, partition registers 1.040 to
+       1.375 ns from the tap at fast, their SRAM clock pins 1.169 to
+       1.189 ns, H-tree wire 5,716 um on Metal5 and 11,120 um on
+       TopMetal1 (31 um on lower layers)
      -
-     - ``make htree-report`` on the seventh top ECO (runs/htree.txt)
+     - ``make htree-report`` on the tenth build (runs/htree.txt)
 
 The partitions' SRAMs are clocked with their capture flip-flops, and the
 delays ahead of the AXI clock gate are sized on the routed top's own
-extraction, so every flip-flop arrives within 0.642 ns of the others and
-the skew on timed paths is 0.434 ns, against the 0.8 ns limit.
+extraction. At slow every flip-flop of the flat design arrives within
+0.776 ns of the others, against the 0.8 ns limit, and the worst skew on
+a timed path is -0.579 ns, between two registers of ``u_group1``. Nearly
+all of that spread lies inside each partition, whose registers arrive
+2.309 to 3.084 ns after its tap (0.775 ns apart) because of the clock
+gates of its lane buffer entries. The latest of them also sets the
+insertion.
 
 Both resets are asynchronous and active low. Inside, each passes a reset
 synchronizer on ``clk``, so both are asserted and released in step with
@@ -217,7 +221,7 @@ The budgets count from the mean clock arrival of the level's registers,
 not from the clock pin. Each input and output delay is set against the
 register whose ``clk`` arrival is nearest that mean (``-reference_pin``).
 The chip should therefore budget its side of a path from the same point,
-about 3.6 ns after the ``clk`` pin at slow in the sixth top. Every minimum
+about 4.46 ns after the ``clk`` pin at slow in the tenth build. Every minimum
 is 0. Outputs drive 15 fF. In ``shift`` every port of the top has 50% of
 the 40 ns shift period against ``clk``.
 
@@ -237,70 +241,70 @@ the 40 ns shift period against ``clk``.
      - 20 ns
      - ``clk`` registers' mean
      - ``sg13g2_buf_2``
-     - setup +1.854 ns, hold +0.387 ns
+     - setup +1.820 ns, hold +0.321 ns
    * - ``agN_rx_ready``
      - out
      - 3.6 ns
      - 20 ns
      - ``clk`` registers' mean
      - 15 fF
-     - setup +3.094 ns, hold +0.109 ns
+     - setup +2.396 ns, hold +0.257 ns
    * - ``upM_tx_*``
      - out
      - 4.0 ns (50%)
      - 20 ns
      - ``clk`` registers' mean
      - 15 fF
-     - setup +2.230 ns, hold +0.145 ns
+     - setup +1.486 ns, hold +0.167 ns
    * - ``upM_tx_ready``, ``up_link_up``
      - in
      - 4.0 ns
      - 20 ns
      - ``clk`` registers' mean
      - ``sg13g2_buf_2``
-     - setup +0.113 ns, hold +0.156 ns
+     - setup +0.048 ns, hold +0.130 ns
    * - ``cr_valid``, ``cr_data``
      - in
      - 4.0 ns
      - 20 ns
      - ``clk`` registers' mean
      - ``sg13g2_buf_2``
-     - setup +1.868 ns, hold +0.093 ns
+     - setup +1.560 ns, hold +0.123 ns
    * - ``cr_ready``
      - out
      - 4.0 ns
      - 20 ns
      - ``clk`` registers' mean
      - 15 fF
-     - setup +3.098 ns, hold +0.155 ns
+     - setup +2.484 ns, hold +0.328 ns
    * - ``axil_*`` inputs
      - in
      - 8.8 ns (55% of 16 ns)
      - 20 ns
      - ``axil_clk`` registers' mean (``clk`` in shift)
      - ``sg13g2_buf_2``
-     - setup +2.153 ns, hold +0.836 ns
+     - setup +3.518 ns, hold +0.418 ns
    * - ``axil_*`` outputs
      - out
      - 8.8 ns
      - 20 ns
      - ``axil_clk`` registers' mean (``clk`` in shift)
      - 15 fF
-     - setup +6.252 ns, hold +0.145 ns
+     - setup +6.261 ns, hold +0.145 ns
    * - ``aclk_phase``, ``scan_out``
      - out
      - 4.0 ns
      - 20 ns
      - ``clk`` registers' mean
      - 15 fF
-     - setup +2.851 ns, hold +0.247 ns
+     - setup +2.930 ns, hold +0.201 ns
    * - ``scan_in``
      - in
      - 4.0 ns
      - 20 ns
      - ``clk`` registers' mean
      - ``sg13g2_buf_2``
-     - setup +0.333 ns, hold +0.081 ns
+     - setup +0.312 ns, hold +0.088 ns
    * - ``scan_en``, ``test_mode``
      - in
      - held at 0
@@ -314,7 +318,7 @@ the 40 ns shift period against ``clk``.
      - 0, then at most 20 ns inside
      - the ``clk`` edge itself
      - ``sg13g2_buf_2``
-     - setup +1.491 ns, hold not timed
+     - setup +0.863 ns, hold not timed
    * - ``clk``
      - in
      -
@@ -342,47 +346,47 @@ only through the top, whose flat timing checks both halves at once.
      - in
      - 4.4 ns (55%)
      - 22 ns (55%)
-     - setup +5.297 ns, hold +0.179 ns
+     - setup +4.855 ns, hold +0.203 ns
    * - ``rx_ready``
      - out
      - 4.4 ns
      - 22 ns
-     - setup +5.303 ns, hold +0.421 ns
+     - setup not timed, hold not timed
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 4.4 ns
      - 22 ns
-     - setup +4.225 ns, hold +0.308 ns
+     - setup +4.253 ns, hold +0.179 ns
    * - ``cfg_ready``, ``cfg_rvalid``, ``cfg_rdata``, ``cfg_error``
      - out
      - 4.4 ns
      - 22 ns
-     - setup +4.458 ns, hold +0.112 ns
+     - setup +5.009 ns, hold +0.182 ns
    * - ``crd_valid``, ``crd_ecid``, ``crd_tc``, ``crd_count``
      - in
      - 4.4 ns
      - 22 ns
-     - setup +5.179 ns, hold +0.159 ns
+     - setup +5.071 ns, hold +0.184 ns
    * - ``crd_match``, ``req_*``
      - out
      - 4.4 ns
      - 22 ns
-     - setup +4.553 ns, hold +0.281 ns
+     - setup +4.727 ns, hold +0.136 ns
    * - ``rsp_*``, ``eg_credit``, ``done_valid``, ``done_discard``
      - in
      - 4.4 ns
      - 22 ns
-     - setup +3.313 ns, hold +0.220 ns
+     - setup +3.003 ns, hold +0.325 ns
    * - ``eg_valid``, ``eg_data``, ``eg_last``, ``eg_bytes``
      - out
      - 4.4 ns
      - 22 ns
-     - setup +5.401 ns, hold +0.179 ns
+     - setup +4.900 ns, hold +0.118 ns
    * - ``rst_n``, ``scan_in``
      - in
      - 4.4 ns
      - 22 ns
-     - setup +0.333 ns, hold +0.455 ns
+     - setup +0.312 ns, hold +0.303 ns
    * - ``scan_out``
      - out
      - 4.4 ns
@@ -395,16 +399,17 @@ reference is the partition register nearest the mean ``clk`` arrival of its
 own registers. ``scan_en`` and ``test_mode`` are held by case analysis in
 both modes.
 
-The worst slack columns come from flat timing of the sixth build's ECO
+The worst slack columns come from flat timing of the tenth build's ECO
 databases (``make flat-timing``, runs/flat/eco/func_slow_paths.txt for
 setup at slow and func_fast_paths.txt for hold at fast, both in ``func``).
-Flat timing of the seventh top ECO moved no port group by more than 16 ps
-of setup or 8 ps of hold, and the columns keep the sixth build's figures,
-since the budgets count from the registers' mean arrival and move with
-it.
-There the worst path through any partition pin has +0.333 ns of setup and
-+0.302 ns of hold at slow. Each session writes the worst slack of every
-port group of both levels, so a new build refills these columns.
+There the worst path through any partition pin has +0.312 ns of setup and
++0.369 ns of hold at slow. The least setup margin of the block is at
+``upM_tx_ready``, whose path into the member egress stage is the worst
+setup path of the flat design, so the chip should keep that input inside
+its 4.0 ns budget. No path of the flat design runs through the
+partition's ``rx_ready``, which the top checks only in simulation. Each
+session writes the worst slack of every port group of both levels, so a
+new build refills these columns.
 
 Scan
 ----
@@ -413,18 +418,23 @@ The block has full scan in 20 chains, each on its own pair of pins. Chains
 ``4g`` to ``4g+3`` run through partition ``u_groupg``, and chains 16 to 19
 through the top's own flip-flops.
 
-.. list-table:: Scan chains (fourth top's ECO netlists, run record "Scan shift simulation", section "Final netlists")
+.. list-table:: Scan chains (tenth build's ECO netlists, ``make scan-sim-top``)
    :header-rows: 1
 
    * - chains
      - flip-flops each
      - pins
    * - 0 to 15, four per partition
-     - 2,516 or 2,517 (10,065 a partition)
+     - 2,800 or 2,801 (11,201 a partition)
      - ``scan_in[i]``, ``scan_out[i]``
    * - 16 to 19, the top
-     - 1,979 (7,916 in all)
+     - 1,976 (7,904 in all)
      - ``scan_in[i]``, ``scan_out[i]``
+
+On these netlists the shift simulation passes all 20 chains in 5,666
+cycles, and the chain trace finds every one of the 52,708 flip-flops of
+the flat design on a chain. The partition alone passes its four chains as
+well (``make scan-sim-group``).
 
 To shift, the chip holds both resets inactive, raises ``test_mode`` and then
 ``scan_en``, and clocks ``clk`` at the shift period of 40 ns, one bit per
@@ -440,7 +450,7 @@ Power
 The block has one supply pair and no internal switches. Its supply pins
 are the TopMetal2 straps, VDD and VSS pairs 10 um apart (6 um wide) that
 run across the whole die from the west edge to the east edge, one pair about
-every 75.8 um of height. The chip must feed every strap at both ends, on
+every 74.9 um of height. The chip must feed every strap at both ends, on
 the west and on the east die edge. Under them the top's TopMetal1 straps
 run north to south in the channels and the spine, and inside each partition
 its own TopMetal1 straps are its supply pins, joined to the top's
@@ -459,22 +469,22 @@ top of these.
      - run
    * - top, to the partitions' pins
      - 1.5%
-     - 0.23% (2.80 mV)
-     - sign-off run of the fourth top's ECO
+     - 0.20% (2.39 mV)
+     - sign-off run of the tenth top's ECO
    * - partition, from its TopMetal1 straps
      - 1.5%
-     - 0.09% (1.07 mV)
-     - sign-off run of the partition's ECO
-   * - sixth build
+     - 0.09% (1.12 mV)
+     - sign-off run of the tenth partition's ECO
+   * - bases of the tenth build
      - 1.5% each
-     - top base 0.21% (2.52 mV), partition base 0.09% (1.07 mV)
+     - top base 0.20% (2.37 mV), partition base 0.09% (1.12 mV)
      - whole sign-off runs of both bases
 
-The same runs estimate 295.4 mW for the block at 125 MHz, of which
-51.55 mW for each partition, from activity of a simulation without cell
-delays. The supply grid carries at most 0.47 of the LEF's DC current
-density limit in the top and 0.22 in the partition (``make checks`` on the
-same databases, run record "Routing of voltri_lag, fourth run").
+The ECO runs estimate 327.2 mW for the block at 125 MHz and the typical
+corner, of which 59.68 mW for each partition, from activity of a
+simulation without cell delays. The supply grid carries at most 0.43 of
+the LEF's DC current density limit in the top and 0.24 in the partition
+(``make checks`` on the tenth build's ECO databases).
 
 Views
 -----
@@ -546,10 +556,21 @@ The following stand open, with the figures of the runs that found them:
    * - item
      - figure
      - run
-   * - hold and electrical of the top's base
-     - hold -0.004 ns on one scan path, fanout 32 at the first
-       ``axil_clk`` buffer, 15 ``rx_ready`` outputs without a port buffer
-     - sign-off run of the sixth top's base; the ECO repairs all three
+   * - setup and hold of the top's base
+     - hold -0.148 ns at slow, -0.078 ns at typical and -0.089 ns at fast
+       on up to 10 scan endpoints, and setup -0.279 ns on one endpoint of
+       a member egress stage
+     - sign-off run of the tenth top's base, whose ECO repairs both
+   * - setup, hold and electrical of the partition's base
+     - setup -0.428 ns on 11 endpoints, hold -0.029 ns at fast on 29
+       endpoints, and a slew of 0.631 ns against 0.595 ns at one SRAM data
+       input
+     - sign-off run of the tenth partition's base, whose ECO repairs all
+       three
+   * - margin of the flat skew and insertion
+     - 24 ps of skew and 57 ps of insertion left, both set inside the
+       partition's clock tree (see Clocks and resets)
+     - ``make flat-timing`` and ``make htree-report`` on the tenth build
 
-The top's base database is not the one handed off: the views come from
+The base databases of both levels are not handed off. The views come from
 the ECO databases, whose sign-off runs pass.
