@@ -157,14 +157,23 @@ read SIGNOFF PASS, with 29 checks passed (runs/signoff/voltri_group_eco.txt)::
      - 0.09%
 
 Mutants: 28 of 30 and 20 of 20 caught. The survivors are 21 (a parser
-flag that is never reset) and 24 (a bit of the scheduler's block timer);
-runs/mutants.rst does not discuss these two yet, and no test was added for
-them in this build. The scan shift simulation of
+flag that is never reset) and 24 (a bit of the scheduler's block timer).
+Both are equivalent mutants, so no test can catch them (runs/mutants.rst,
+"Survivors 21 and 24"). The scan shift simulation of
 the four chains passed on the ECO database (``make scan-sim-group``).
 
 The clock slew miss of the ninth partition did not come back on the tenth
 layout, where no ECO changed the tree, so it rests on placement. The
 partition's flow still uses the kit's wire values, and a fit to its own
-extraction, as the top has, is the next step for its base. The base's
-whole run, with the kit's extra DRC rules, was still running when this
-record was written.
+extraction, as the top has, is the next step for its base.
+
+The base's whole run, with the kit's extra DRC rules, took 3.3 hours and
+passed DRC (runs/signoff/voltri_group.txt)::
+
+   FAIL  electrical   17 of 19 items passed, 2959 s
+   FAIL  slack        39 of 42 items passed, 2964 s
+   PASS  drc          3 of 3 items passed, 11833 s
+
+Its slack and electrical items are the misses that signoff/pending lists
+for the base and that the ECO repairs. The run began before those rows
+were written, so it printed FAIL where a run now reads them as open.
