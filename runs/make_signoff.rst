@@ -246,4 +246,9 @@ ECO's extraction (2 minutes), its whole run (``-j 8 --record``, 41
 minutes, SIGNOFF PASS, 31 checks), ``make flat-timing`` (10 minutes, every
 session passes), ``make htree-report``, ``make checks`` (every check
 passes, hold buffers 1.87% of the top's cell area), ``make handoff`` and
-the top's scan shift simulation.
+the top's scan shift simulation (SCAN PASS, 20 chains, 5,666 cycles).
+
+Both release runs then ran side by side at commit be84be7, the
+partition's with ``-j 4`` (35 minutes) and the top's with ``-j 8`` (43
+minutes). Each gave SIGNOFF PASS, with its record check against
+runs/signoff.csv (runs/signoff/*_release_be84be7.txt).

@@ -36,7 +36,7 @@ synthesis are estimates.
 | bench, every run at both levels | pass | top 14 of 14, partition 13 of 13 | ECO whole runs, tenth build |
 | `ingress_accept_pct`, `uplink_words_per_cycle_pct` | 100, 100 | 100, 100, and no pause inside a frame at either level | bench workload runs |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | same runs |
-| mutants caught, all / control | 85% / 70% | partition 28 of 30 and 20 of 20 (93%, 100%); top 100% and 95% (commit c21f62e, `--only lock,design,bench,mutants,coverage`) | same runs |
+| mutants caught, all / control | 85% / 70% | partition 28 of 30 and 20 of 20 (93%, 100%; both survivors are equivalent mutants, runs/mutants.rst); top 100% and 95% (commit c21f62e, `--only lock,design,bench,mutants,coverage`) | same runs |
 | no control output unknown, frames from all 16 ports leave defined | none | XCHECK PASS | `make xcheck` |
 | synthesized partition cells | 51,000 (1.5 x 34,000) | 50,684, buffers and ties aside | partition whole runs, tenth build |
 | partition setup and hold, func and shift, slow and fast | 0 ns | ECO +0.207 ns (func, slow) and +0.042 ns (fast); base -0.428 ns setup on 11 endpoints and -0.029 ns hold on 29, which the ECO repairs (pending rows of the base) | partition whole runs, tenth build |
@@ -96,13 +96,23 @@ flat skew, 24 ps inside its limit.
 
 ## Release
 
-Release 1.0 is not made yet. The release runs made so far (runs/signoff/
-voltri_group_eco_release*.txt and voltri_lag_eco_release*.txt) are of the
-RTL before the repairs and of its databases.
+Release 1.0 is the tenth build at commit be84be7. `signoff run --release`
+gave SIGNOFF PASS on both ECO configurations at that commit: the
+partition in 30 checks (runs/signoff/voltri_group_eco_release_be84be7.txt)
+and the top in 32 (runs/signoff/voltri_lag_eco_release_be84be7.txt), each
+with its recorded figures (the record check) among them. As for every
+release of over 10,000 cells, both ran DRC with the kit's main rules; the
+partition base's whole run passed the extra rules as well
+(runs/signoff/voltri_group.txt). Later commits change documents and run
+records only. With flat timing, the scan shift simulations, the
+four-state check and `make checks` passing on the same databases, the
+design is signed off on them. `make signoff` has not run end to end on the
+final files in one pass: the tenth build's steps ran in its order, and the
+steps after each fix ran again (runs/make_signoff.rst, "Tenth build").
+`make handoff` builds the hand-off views from these databases.
 
 ## Next steps
 
-- Release 1.0: both release runs at one commit.
 - Shorten the partition's tree under the entry clock gates, to win back
   margin on the flat skew and insertion.
 - Fit the partition flow's wire values to its extraction, as the top's
