@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.24]
+
+# outline at RTL freeze: 1,440 x 2,736.72 um, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3940877

@@ -96,3 +96,8 @@ min = 100
 [[goal]]
 figure = "bench_ingress_accept_pct"
 min = 100
+
+# outline at RTL freeze: 3,320.16 x 5,575.50 um, from the partitions and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 18511553
