@@ -542,7 +542,8 @@ checked against the partition's GDS when it is copied: it must have
 on every layer (``scripts/check_gds_merge.py``).
 
 The sign-off run of the top checks DRC and LVS with the partitions and the
-member table SRAM as black boxes, each signed off on its own. The merged GDS
+member table SRAM as black boxes, each judged by a sign-off run of its
+own. The merged GDS
 has not yet been run through DRC and LVS as one chip.
 
 Open items

@@ -199,9 +199,10 @@ Outlines
 ~~~~~~~~
 
 The outlines are derived from a layout of the RTL with the lane buffers on
-entry clock gates. The signoff limits hold no outline goal until the RTL
-is frozen again. Synthesis gives 1,348,591 um2 of logic, 83,000 um2 less
-than with an enable multiplexer per buffer flip-flop, but most of that is
+entry clock gates, and are ``die_area_um2`` goals in the signoff limits
+of both levels (at most 3,940,877 um2 and 18,511,553 um2). Synthesis
+gives 1,348,591 um2 of logic, 83,000 um2 less than with an enable
+multiplexer per buffer flip-flop, but most of that is
 the multiplexers that scan flip-flops absorb anyway. A first layout on 696
 rows, sized from synthesis, held 1,410,812 um2 of cells after routing,
 1.046 times the synthesized logic, because the 64 entry gates brought 342

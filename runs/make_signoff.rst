@@ -252,3 +252,13 @@ Both release runs then ran side by side at commit be84be7, the
 partition's with ``-j 4`` (35 minutes) and the top's with ``-j 8`` (43
 minutes). Each gave SIGNOFF PASS, with its record check against
 runs/signoff.csv (runs/signoff/*_release_be84be7.txt).
+
+Once the signoff limits of both levels held the release outlines as
+``die_area_um2`` goals (commit 1631d41), the goals check ran on the tenth
+build's databases in all four configurations, with the checks that
+measure its figures: ``--only lock,placement,goals`` for the partition and
+``--only lock,bench,placement,goals`` for the top. Each passed
+(runs/signoff/goals_1631d41.txt): die area 3,940,876.8 um2 against at most
+3,940,877 in the partition's base and ECO, and 18,511,552 um2 against at
+most 18,511,553 in the top's, whose bench goals (ingress accept and uplink
+words per cycle, 100%) passed as well. The lock check passed in each run.

@@ -51,7 +51,7 @@ synthesis are estimates.
 | flat setup and hold across both levels, func and shift, slow and fast | 0 ns | setup +0.048 ns (func, slow), hold +0.042 ns (fast); every session passes | `make flat-timing` on the tenth build after the top's flat-timing step (runs/flat/eco) |
 | tap arrivals within 120 ps; insertion 5.1 ns; skew 0.8 ns | as given | tap spread 0.001 ns; insertion 5.043 ns; flat skew 0.776 ns | same run; `make htree-report` (runs/htree.txt) |
 | utilization, channels, hold-buffer area, grid current density | 52%, 40 um, 10%, DC limits | 51.9%; 39.90 um; 2.71% (partition) and 1.87% (top); 0.24 and 0.43 of the limits | `make checks` on the tenth build's ECO databases |
-| partition outline, die | 52%; from the partitions | 1,440 x 2,736.72 um; 3,320.16 x 5,575.50 um | Plan of VOLTRI-LAG, "Outlines" |
+| partition outline, die | at most 3,940,877 um2 and 18,511,553 um2 (`die_area_um2` goals) | 1,440 x 2,736.72 um (3,940,876.8 um2); 3,320.16 x 5,575.50 um (18,511,552 um2) | goals check of all four configurations on the tenth build (runs/signoff/goals_1631d41.txt); Plan of VOLTRI-LAG, "Outlines" |
 
 The figures of earlier builds are in runs/runs.rst and their run records.
 The seventh top ECO was SIGNOFF PASS on the RTL before the repairs; it no
@@ -61,8 +61,8 @@ longer describes this RTL.
 
 The partition's flow runs from synthesis with `make group-final` and its
 ECO with `make group-eco`, the top's with `make top-final` and `make
-top-eco`. The outlines are derived in the plan ("Outlines"), and the
-signoff limits hold no outline goal until the RTL is frozen again.
+top-eco`. The outlines are derived in the plan ("Outlines") and are
+`die_area_um2` goals in the signoff limits of both levels.
 
 Changes of the tenth build beyond the lane buffers:
 
@@ -104,11 +104,15 @@ with its recorded figures (the record check) among them. As for every
 release of over 10,000 cells, both ran DRC with the kit's main rules; the
 partition base's whole run passed the extra rules as well
 (runs/signoff/voltri_group.txt). Later commits change documents and run
-records only. With flat timing, the scan shift simulations, the
-four-state check and `make checks` passing on the same databases, the
-design is signed off on them. `make signoff` has not run end to end on the
-final files in one pass: the tenth build's steps ran in its order, and the
-steps after each fix ran again (runs/make_signoff.rst, "Tenth build").
+records only. Flat timing, the scan shift simulations at both levels,
+the four-state check and `make checks` pass on the same databases.
+
+The design is not signed off until one `make signoff` run from a clean
+checkout, ECOs included, gives SIGNOFF PASS at every level with the
+project's scripts passing. No such run has passed on these files: the
+tenth build's steps ran in the script's order, the steps after each fix
+ran again, and the top ECO's last step ran by hand on its database
+(runs/make_signoff.rst, "Tenth build").
 `make handoff` builds the hand-off views from these databases.
 
 ## Next steps
