@@ -205,6 +205,7 @@ order: ``make top-place`` (13 min), ``make top-cts`` (4 min), ``make
 top-grt`` (10 min), ``make top-final`` (34 min), the base's whole run
 (43 min) and ``make top-eco`` (43 min), twice.
 
+
 Tenth build
 -----------
 
@@ -262,3 +263,55 @@ measure its figures: ``--only lock,placement,goals`` for the partition and
 3,940,877 in the partition's base and ECO, and 18,511,552 um2 against at
 most 18,511,553 in the top's, whose bench goals (ingress accept and uplink
 words per cycle, 100%) passed as well. The lock check passed in each run.
+
+Clean checkout at 1631d41
+-------------------------
+
+``make signoff`` ran once from a fresh clone of commit 1631d41 with an
+empty build folder, on the 15-core machine, from 22:08 to 04:30 UTC
+(6 hours 22 minutes). The commit holds the tenth build's sources and
+flow, with the outline goals in the signoff limits. Every step passed, ECOs included,
+and the summary ends with "make signoff: all steps passed"
+(runs/signoff/make_signoff_summary_1631d41.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - main figures
+   * - ``voltri_group_eco``
+     - SIGNOFF PASS, 31 checks
+     - setup +0.207 ns, hold +0.042 ns
+   * - ``voltri_lag_eco``
+     - SIGNOFF PASS, 32 checks
+     - setup +0.060 ns, hold +0.053 ns; record check 20 of 20
+   * - ``voltri_group`` (base)
+     - SIGNOFF OPEN, 28 checks pass; open: slack and electrical, on
+       their rows in signoff/pending
+     - setup -0.428 ns, hold -0.029 ns; DRC with the kit's extra rules
+       passes (230 minutes)
+   * - ``voltri_lag`` (base)
+     - SIGNOFF OPEN, 30 checks pass; open: slack, on its rows in
+       signoff/pending
+     - setup -0.279 ns, hold -0.148 ns
+
+The project's scripts in the same run: flat timing passes every session
+(11 minutes), the four-state check gives XCHECK PASS after 1,440 cycles,
+the scan shift simulations SCAN PASS at both levels (4 and 20 chains,
+5,666 cycles), ``make checks`` passes (utilization 51.9%, widest plain
+channel 39.90 um, hold buffers 2.71% and 1.87% of the cell area, grid
+current at 0.24 and 0.43 of the DC limits), and the H-tree report and the
+hand-off views were written. The ECO whole runs' outputs are runs/signoff/voltri_group_eco_1631d41.txt and
+runs/signoff/voltri_lag_eco_1631d41.txt.
+
+The run repeats the tenth build: the DEF of the partition's base and ECO
+and of the top's base and ECO are byte for byte those of the build behind
+the release runs, and the flat timing summaries equal runs/flat/eco in
+every figure (only the parasitics files' checksums, whose headers carry a
+date, and the run times differ). Step times: ``make group-final`` 92
+minutes, ``make group-eco`` 43, ``make top-final`` 61, ``make top-eco`` 75
+(the flat-timing step included), the top ECO's whole run 46; the base
+partition's whole run, with the kit's extra DRC rules, took 230 minutes in
+the background. The top ECO's DRC ran the kit's main rules, as the
+command does for a design of over 10,000 cells.

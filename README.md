@@ -17,19 +17,24 @@ the partition over the size check. Each lane buffer entry now has a clock
 gate of its own (commit c21f62e), and both levels were laid out again from
 synthesis on outlines derived from a first layout of that RTL: the "tenth
 build" (run records "Ninth and tenth partition" and "Tenth top").
-The partition's ECO is SIGNOFF PASS (29 checks), the top's ECO is SIGNOFF
-PASS as well (31 checks, levels among them), and flat timing across both
+One `make signoff` run from a clean checkout of commit 1631d41 rebuilt
+both levels from their sources to GDS, ECOs included, and every step
+passed: the partition's ECO is SIGNOFF PASS (31 checks), the top's ECO is
+SIGNOFF PASS (32 checks, levels among them), and flat timing across both
 levels passes in every mode and corner, with insertion, skew and tap
-spread inside their limits. The base configurations of both levels keep
-rows in signoff/pending for the misses that their ECOs repair.
+spread inside their limits. The base configurations of both levels are
+SIGNOFF OPEN on their rows in signoff/pending, the misses that their ECOs
+repair.
 
 ## Targets and results
 
 Figures name the run that made them. The tenth build is the RTL at commit
 c21f62e on the flow at the commits named; its steps ran as `make signoff
 SIGNOFF_RECORD=1` does, with the whole runs in build/signoff/NAME_whole
-(runs/make_signoff.rst, "Tenth build"). Figures from placement or
-synthesis are estimates.
+(runs/make_signoff.rst, "Tenth build"). The clean-checkout `make signoff`
+run at commit 1631d41 rebuilt the same four databases byte for byte and
+gave the same figures (runs/make_signoff.rst, "Clean checkout at
+1631d41"). Figures from placement or synthesis are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -47,7 +52,7 @@ synthesis are estimates.
 | top base: setup and hold, func and shift, every corner | 0 ns | setup -0.279 ns on 1 egress endpoint, hold -0.148 ns (slow) to -0.089 ns (fast) on up to 10 scan endpoints, which the ECO repairs (pending rows of the base) | top base whole run, tenth build: SIGNOFF FAIL on slack alone, 29 checks pass |
 | top base: DRC, LVS, antennas, routing, electrical, clocks, IR drop | clean, 150 ps clock slew | all pass | same run |
 | top ECO: setup and hold, every mode and corner | 0 ns | met (slack 39 of 39 items), setup +0.060 ns, hold +0.053 ns | top ECO whole run, tenth build with the flat-timing step |
-| top ECO: electrical, clocks, antennas, routing, frozen, gate-level benches, equivalence, levels | clean | all pass: SIGNOFF PASS, 31 checks, DRC with the kit's main rules and LVS among them | same run |
+| top ECO: electrical, clocks, antennas, routing, frozen, gate-level benches, equivalence, levels | clean | all pass: SIGNOFF PASS, 31 checks, DRC with the kit's main rules and LVS among them; 32 checks with the outline goals in `make signoff` at 1631d41 | same run; runs/signoff/voltri_lag_eco_1631d41.txt |
 | flat setup and hold across both levels, func and shift, slow and fast | 0 ns | setup +0.048 ns (func, slow), hold +0.042 ns (fast); every session passes | `make flat-timing` on the tenth build after the top's flat-timing step (runs/flat/eco) |
 | tap arrivals within 120 ps; insertion 5.1 ns; skew 0.8 ns | as given | tap spread 0.001 ns; insertion 5.043 ns; flat skew 0.776 ns | same run; `make htree-report` (runs/htree.txt) |
 | utilization, channels, hold-buffer area, grid current density | 52%, 40 um, 10%, DC limits | 51.9%; 39.90 um; 2.71% (partition) and 1.87% (top); 0.24 and 0.43 of the limits | `make checks` on the tenth build's ECO databases |
@@ -103,16 +108,19 @@ and the top in 32 (runs/signoff/voltri_lag_eco_release_be84be7.txt), each
 with its recorded figures (the record check) among them. As for every
 release of over 10,000 cells, both ran DRC with the kit's main rules; the
 partition base's whole run passed the extra rules as well
-(runs/signoff/voltri_group.txt). Later commits change documents and run
-records only. Flat timing, the scan shift simulations at both levels,
-the four-state check and `make checks` pass on the same databases.
+(runs/signoff/voltri_group.txt). Later commits change documents, run
+records and the outline goals of the limits. Flat timing, the scan shift
+simulations at both levels, the four-state check and `make checks` pass
+on the same databases.
 
-The design is not signed off until one `make signoff` run from a clean
-checkout, ECOs included, gives SIGNOFF PASS at every level with the
-project's scripts passing. No such run has passed on these files: the
-tenth build's steps ran in the script's order, the steps after each fix
-ran again, and the top ECO's last step ran by hand on its database
-(runs/make_signoff.rst, "Tenth build").
+The design is signed off by one `make signoff` run from a clean checkout
+of commit 1631d41, ECOs included: SIGNOFF PASS on the partition's ECO (31
+checks) and the top's ECO (32 checks), with flat timing, the scan shift
+simulations, the four-state check and `make checks` passing in the same
+run (runs/make_signoff.rst, "Clean checkout at 1631d41";
+runs/signoff/make_signoff_summary_1631d41.txt). That commit differs from
+be84be7 in documents, run records and the outline goals of the limits,
+and the run rebuilt the release's four databases byte for byte.
 `make handoff` builds the hand-off views from these databases.
 
 ## Next steps
