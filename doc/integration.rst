@@ -127,6 +127,17 @@ The origins are those that ``flow/voltri_lag/floorplan.tcl`` gives on the
 current outlines, as the tenth top's ECO DEF holds them. ``make handoff``
 reads them from the top's DEF into ``voltri_group/orientation.txt``.
 
+Inside the partition, every gate that a partition input drives has an
+``sg13g2_antennanp`` beside it, and so has every SRAM input that logic
+drives, in the first row beyond the SRAM's halo, and every gate that an
+SRAM output drives. The partition's abstract has no antenna values, so the
+router of the level above sees neither the partition's gates behind an
+input pin nor its wire behind an output pin. The chip puts a diode beside
+each partition input, on its own net, and beside each of its gates that a
+partition output drives, as the top does (``flow/voltri_lag/diodes.tcl``),
+and judges antennas on the merged GDS, where the metal and gates inside
+the partitions and SRAMs count (``make antenna-gds``).
+
 Clocks and resets
 -----------------
 

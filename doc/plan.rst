@@ -195,6 +195,15 @@ tree and repair.
 Each DOUT bit of a 512x32 SRAM is captured by a flip-flop in the first row
 under its pin.
 
+Antenna diodes guard the pins of hardened blocks, whose abstracts hide the
+metal and gates behind them from the router: at each level an
+``sg13g2_antennanp`` stands beside each block input that logic drives and
+beside each gate that a block output drives, and in the partition beside
+each gate that a partition input drives. A tied SRAM input has a tie cell
+of its own beyond the halo, whose output diffusion guards it. The diodes
+are placed before global routing and again for the cells that later
+repairs add (``flow/common/antenna_diodes.tcl``).
+
 Outlines
 ~~~~~~~~
 

@@ -245,13 +245,20 @@ report_worst_slack -max -digits 3
 # above shortened, gets hold buffers here.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Antenna diodes for the pins that the buffers above took from their
+# diodes, and for the new gates that a partition input or an SRAM output
+# drives (diodes.tcl)
+source [file join [file dirname [info script]] diodes.tcl]
+set eco_diodes [llength [group_add_diodes]]
+
 set changed $resized
 foreach inst [$block getInsts] {
     if {![dict exists $existing [$inst getName]]} {
         lappend changed $inst
     }
 }
-puts "eco_slew: [expr {[llength $changed] - [llength $resized] - $wire_buffers}] cells added by hold repair"
+puts "eco_slew: [expr {[llength $changed] - [llength $resized] - $wire_buffers - $eco_diodes}] cells added by hold repair"
 report_worst_slack -min -digits 3
 
 # Only the resized and added cells may move. Every other placed cell stays

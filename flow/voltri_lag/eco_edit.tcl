@@ -26,10 +26,16 @@ proc cell_places {} {
   return $places
 }
 
+source [file join [file dirname [info script]] diodes.tcl]
+
 # Cells that kept their place and master are locked. A removed cell's name
 # can come back on a new one, so the place counts as well as the name. The
-# result is the names of the other cells and the locked cells.
+# result is the names of the other cells and the locked cells. First, each
+# pin that the ECO's edits took from its antenna diode, and each gate that
+# they added behind a partition or the table, gets a diode (diodes.tcl),
+# which then moves as a new cell.
 proc lock_kept_cells {places_before} {
+  top_add_diodes
   set moving {}
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {

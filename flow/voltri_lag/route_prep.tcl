@@ -214,73 +214,17 @@ foreach inst $feeds {
 }
 puts "route_prep: $crossing nets led around the partitions"
 
-# Antenna diodes at the partition edges
+# Antenna diodes at the partitions and the member table
 # The partition's abstract has no antenna values, so the router cannot see
-# the gate area behind an input pin or the wire behind an output pin. A
-# diode goes beside every partition input, on the top's net, and beside
-# every top gate that a partition output drives. The H-tree's taps get
-# none: their nets are drawn and kept from every change (htree.tcl).
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set gap [expr {2 * [$diode getWidth]}]
-
-proc add_diode {name net x y} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_antennanp]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-  return $inst
-}
-
-set diodes {}
-set inputs 0
-set gates 0
-foreach group [$block getInsts] {
-  if {[[$group getMaster] getName] ne "voltri_group"} {
-    continue
-  }
-  set box [$group getBBox]
-  foreach iterm [$group getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      # Just outside the partition edge that holds the pin
-      set pin [$iterm getBBox]
-      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-      if {[$pin xMax] >= [$box xMax]} {
-        set x [expr {[$box xMax] + $gap}]
-      } elseif {[$pin xMin] <= [$box xMin]} {
-        set x [expr {[$box xMin] - 2 * $gap}]
-      } elseif {[$pin yMax] >= [$box yMax]} {
-        set y [expr {[$box yMax] + $gap}]
-      } else {
-        set y [expr {[$box yMin] - 2 * $gap}]
-      }
-      lappend diodes [add_diode antenna_in_$inputs $net $x $y]
-      incr inputs
-    } elseif {[$iterm isOutputSignal]} {
-      foreach sink [$net getITerms] {
-        set inst [$sink getInst]
-        if {![$sink isInputSignal] || [[$inst getMaster] isBlock] ||
-            [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-          continue
-        }
-        lassign [$inst getLocation] x y
-        lappend diodes [add_diode antenna_out_$gates $net [expr {$x + [[$inst getMaster] getWidth]}] $y]
-        incr gates
-      }
-    }
-  }
-}
-puts "route_prep: $inputs diodes at partition inputs, $gates at gates driven by partition outputs"
-
-foreach inst $diodes {
-  $inst setDoNotTouch 1
-}
+# the gate area behind an input pin or the wire behind an output pin, and
+# the SRAM's abstract leaves out most of its own wire. A diode goes beside
+# every input pin of a partition or the table, on the top's net, and beside
+# every top gate that one of their outputs drives (antenna_diodes.tcl):
+# just outside a partition's edge, and beyond the table's halo. The
+# H-tree's taps get none: their nets are drawn and kept from every change
+# (htree.tcl). route_repair.tcl adds those that its repairs call for.
+source [file join [file dirname [info script]] diodes.tcl]
+set diodes [top_add_diodes]
 source [file join [file dirname [info script]] supplies.tcl]
 detailed_placement
 check_placement -verbose

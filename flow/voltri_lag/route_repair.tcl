@@ -42,6 +42,11 @@ foreach inst $held {
 set targets [clock_targets]
 dict unset targets clk_gates
 balance_roots $targets
+
+# Antenna diodes for the pins that the repairs took from their diodes, and
+# for the gates that they added behind a partition or the table (diodes.tcl)
+source [file join [file dirname [info script]] diodes.tcl]
+top_add_diodes
 source [file join [file dirname [info script]] supplies.tcl]
 detailed_placement
 
