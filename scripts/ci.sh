@@ -28,6 +28,7 @@ lane_top() {
   step model-check make model-check
   step xcheck make xcheck
   step xcheck-faults make xcheck-faults
+  step antenna-gds-cases make antenna-gds-cases
   step top-function signoff run signoff/voltri_lag.toml -j 4 --only lock,design,bench,mutants,coverage \
     --out build/signoff/ci-voltri_lag
 }
@@ -68,4 +69,4 @@ done
 passed=$(grep -c '^pass' "$logs/steps")
 failed=$(grep -c '^FAIL' "$logs/steps")
 echo "$passed passed, $failed failed"
-[ "$passed" -eq 9 ] && [ "$failed" -eq 0 ]
+[ "$passed" -eq 10 ] && [ "$failed" -eq 0 ]

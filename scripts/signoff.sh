@@ -25,13 +25,14 @@ step() {
     [ "$result" = pass ]
 }
 
-# The sign-off command's verdict, from the last line of its log
+# The verdict of a background step, from the last line of its log
 verdict() {
     tail -n 1 "$out/$1.log" | tee -a "$summary"
 }
 
-# Whole sign-off runs go on beside the later steps, each in a folder of
-# its own (build/signoff/NAME_whole), and are waited for at the end. The
+# Whole sign-off runs and the antenna checks of the GDS go on beside the
+# later steps, each in a folder of its own (build/signoff/NAME_whole,
+# build/antenna/NAME), and are waited for at the end. The
 # extraction alone (--only parasitics), which the next stage and the flat
 # timing read, runs first in the usual folder.
 background=()
@@ -52,9 +53,11 @@ in_background() {
 step group-final make group-final
 step group-extraction signoff run signoff/voltri_group.toml --only parasitics
 in_background group-signoff signoff run signoff/voltri_group.toml -j 3 --out build/signoff/voltri_group_whole "${record[@]}"
+in_background group-antenna make antenna-gds-group
 step group-eco make group-eco
 step group-eco-extraction signoff run signoff/voltri_group_eco.toml --only parasitics
 in_background group-eco-signoff signoff run signoff/voltri_group_eco.toml -j 3 --out build/signoff/voltri_group_eco_whole "${record[@]}"
+in_background group-eco-antenna make antenna-gds-group-eco
 in_background scan-sim-group make scan-sim-group
 step group-sram-clock-slow make group-sram-clock SRAM_CORNER=slow
 step group-sram-clock-fast make group-sram-clock SRAM_CORNER=fast
@@ -69,9 +72,11 @@ step top-grt make top-grt
 step top-final make top-final
 step top-extraction signoff run signoff/voltri_lag.toml --only parasitics
 in_background top-signoff signoff run signoff/voltri_lag.toml -j 3 --out build/signoff/voltri_lag_whole "${record[@]}"
+in_background top-antenna make antenna-gds-top
 step top-eco make top-eco
 step top-eco-extraction signoff run signoff/voltri_lag_eco.toml --only parasitics
 in_background top-eco-signoff signoff run signoff/voltri_lag_eco.toml -j 8 --out build/signoff/voltri_lag_eco_whole "${record[@]}"
+in_background top-eco-antenna make antenna-gds-top-eco
 in_background scan-sim-top make scan-sim-top
 step top-sram-clock-slow make top-sram-clock SRAM_CORNER=slow
 step top-sram-clock-fast make top-sram-clock SRAM_CORNER=fast
