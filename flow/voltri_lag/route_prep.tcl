@@ -222,7 +222,10 @@ puts "route_prep: $crossing nets led around the partitions"
 # every top gate that one of their outputs drives (antenna_diodes.tcl):
 # just outside a partition's edge, and beyond the table's halo. The
 # H-tree's taps get none: their nets are drawn and kept from every change
-# (htree.tcl). route_repair.tcl adds those that its repairs call for.
+# (htree.tcl). The tree stage's hold sessions place most of them already,
+# as every ECO session does before it locks its kept cells (eco_edit.tcl);
+# those still missing are added here, and route_repair.tcl adds those that
+# its repairs call for.
 source [file join [file dirname [info script]] diodes.tcl]
 set diodes [top_add_diodes]
 source [file join [file dirname [info script]] supplies.tcl]
