@@ -9,7 +9,7 @@ TOP_SRAM_GDS = $(TOP_WORK)/sram/RM_IHPSG13_2P_256x16_c2_bm_bist.gds
 
 # Runs repeat exactly only at a fixed thread count, so it is not taken from
 # the command line.
-TOP_THREADS := 8
+TOP_THREADS := 12
 
 TOP_MAKE = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
