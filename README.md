@@ -26,6 +26,16 @@ spread inside their limits. The base configurations of both levels are
 SIGNOFF OPEN on their rows in signoff/pending, the misses that their ECOs
 repair.
 
+The tenth build's GDS breaks the kit's antenna rule on 5 nets of the
+partition and 7 of the top, by a stricter reading of the kit's deck that
+counts a driver or diode only from the metal that joins it and sees the
+metal and gates inside the SRAMs and partitions. The sign-off command and
+the kit's own deck pass those nets. The flow now puts antenna diodes at
+the pins of the hardened blocks, and `make antenna-gds` makes that reading
+on the GDS of every configuration (run record "Antenna diodes at hardened
+blocks", runs/antenna_diodes.rst). The sign-off figures below are the
+tenth build's, from before the diodes.
+
 ## Targets and results
 
 Figures name the run that made them. The tenth build is the RTL at commit
