@@ -19,12 +19,13 @@ not measured again here):
 
 The sign-off command passed all four, and so did the router's own check:
 ``check_antennas`` sees of a macro only what its LEF states. The SRAM's LEF
-gives its pins' gate area and a partial metal area on Metal2, but not the
-SRAM's own wire behind each pin, up to 41% of the limit; the partition's
-abstract has no antenna values at all. The kit's ``antenna.drc`` passes
-most of these nets as well, since it takes a net as protected at every
-metal once a diffusion joins it at any metal, and a driver that only a
-higher metal reaches then counts at the lower ones.
+gives its pins' gate area and a partial metal area on Metal2, but not
+all of the SRAM's own wire behind each pin (up to 41% of the limit, by
+the sign-off command's closing notes for this kit); the partition's
+abstract has no antenna values at all. The kit's ``antenna.drc`` takes a
+net as protected at every metal once a diffusion joins it at any metal,
+so a driver or diode that only a higher metal reaches counts at the lower
+ones as well; the layout ``diode_m3`` of ``tests/antenna`` shows it.
 
 The fix
 -------
@@ -88,4 +89,81 @@ layout, 0 items), a plate at ratio 209.0 stands and passes, and one at
 Results
 -------
 
-RESULTS
+The eleventh build is the tenth's RTL on the flow of commit 15db2e7 (the
+diodes, the check, and the top on 12 threads). Its steps ran as ``make
+signoff SIGNOFF_RECORD=1`` runs them, in the working checkout with the
+build folder in /var/cache; the partition's synthesis, floorplan,
+placement and tree came from the same files in the same folder, made
+before the run. Figures are from that run unless a line says otherwise.
+
+Partition, base (``make group-final``, 136 minutes from global routing):
+
+- diodes placed before global routing: 132 beside gates of partition
+  inputs and 352 at the SRAMs, whose 1,024 tied pins each have a tie cell
+  of their own; 28 more after the global-route repairs (new gates behind
+  partition inputs); the flow's own antenna repair added 227 at global
+  routing and 51 in two rounds after detailed routing;
+- 790 diodes in the final database, 512 of them placed by the procedure;
+- router 0 violations; utilization 51.8%, 0.21 points below 52%
+  (``make check-utilization`` on the base database; the tenth base had
+  0.27 points);
+- ``make antenna-gds-group``: PASS, 0 violations, 34 minutes
+  (runs/antenna/voltri_group.txt).
+
+Partition, ECO (``make group-eco``, 94 minutes, against 43 for the tenth;
+its antenna rounds took the difference):
+
+- 38 diodes beside the gates that hold repair put behind partition
+  inputs, 413 hold cells, 27 weak drivers buffered, no SRAM driver resized
+  (3 had no stronger size that fits; one of them, at 1.03 of its slew
+  limit on the base extraction, is among the buffered drivers); the
+  flow's antenna repair added 15 diodes in two rounds;
+- 843 diodes in the final database, 550 of them placed by the procedure;
+- utilization 52.0%, 0.02 points below 52% (``make
+  check-utilization``), against 51.9% for the tenth ECO;
+- ``make antenna-gds-group-eco``: PASS, 0 violations, 36 minutes
+  (runs/antenna/voltri_group_eco.txt).
+
+The ECO sources the flow's global-route hook for the router's settings
+(``route_layers.tcl``), which now places diodes and legalizes as well.
+There it added no diode, and the legalization moved no cell (total
+displacement 0.0 um in the ECO's log).
+
+The partition ECO's whole run (``signoff run
+signoff/voltri_group_eco.toml -j 3 --record``) gave SIGNOFF PASS in 30
+checks, frozen placement, electrical, DRC with the kit's main rules, LVS,
+antenna and the gate-level benches among them, with setup +0.124 ns and
+hold +0.015 ns (the tenth ECO had +0.207 and +0.042); the record check
+wrote its figures instead of comparing them
+(runs/signoff/voltri_group_eco_15db2e7.txt). The scan shift simulation
+passed its 4 chains (5,666 cycles).
+
+The base partition's whole run had, when this was written, judged every
+check but DRC with the kit's extra rules. Slack and electrical miss as the
+tenth base did, but on other endpoints: setup -0.187 ns on 9 endpoints,
+hold -0.048 ns at fast on 14 and -0.013 ns at typical on 1 (a corner that
+the tenth base's row did not name), and slew 0.613 ns against 0.595 at the
+SRAM pin ``u_cell_buffer.g_bank[0].u_sram.u_sram/A_ADDR[0]``, whose
+``sg13g2_buf_1`` driver now reaches the pin and its diode beyond the halo;
+the ECO buffers that driver. The run read the tenth build's rows, so it
+will end SIGNOFF FAIL on the typical hold miss; signoff/pending now holds
+rows that name this build's misses.
+
+Top: ``make top-place`` (19 minutes), ``make top-cts`` (9) and ``make
+top-grt`` (15) passed. The tree stage's hold sessions placed 1,520 diodes
+at the partitions and the table; no table pin met the tie-cell
+exception, so every input of the table got a diode. ``make top-final`` was in detailed routing
+when this was written, and no check of the top has run on this build:
+its whole runs, its ECO, its GDS antenna check, flat timing, the top's
+scan shift and ``make checks`` are still to come.
+
+Open
+----
+
+- The top of the eleventh build: everything from detailed routing on.
+- The tied SRAM pins rest on their tie cells, by the reasoning above; the
+  partition's GDS check found no violation at any of them.
+- The partition ECO is at 52.0% utilization, 0.02 points inside the
+  limit; the diodes took 0.06 points of the base's margin.
+- The partition ECO took 94 minutes, against 43, because each antenna
+  round of the router reruns its first passes.

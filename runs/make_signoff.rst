@@ -315,3 +315,56 @@ minutes, ``make group-eco`` 43, ``make top-final`` 61, ``make top-eco`` 75
 partition's whole run, with the kit's extra DRC rules, took 230 minutes in
 the background. The top ECO's DRC ran the kit's main rules, as the
 command does for a design of over 10,000 cells.
+
+Eleventh build, with the antenna diodes
+---------------------------------------
+
+``make signoff SIGNOFF_RECORD=1`` ran on the flow of commit 15db2e7 in the
+working checkout, with the partition's synthesis to tree already built
+from the same files in the same build folder. The steps that had ended
+when this was written, with their times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - minutes
+   * - ``make group-final`` (from global routing)
+     - pass
+     - 136
+   * - partition base extraction
+     - pass
+     - 4
+   * - ``make antenna-gds-group`` (background)
+     - PASS, 0 violations
+     - 34
+   * - ``make group-eco``
+     - pass
+     - 94
+   * - partition ECO extraction
+     - pass
+     - 6
+   * - ``make group-sram-clock``, slow and fast
+     - pass
+     - 1 and 1
+   * - ``make group-abstract``
+     - pass
+     - 3
+   * - ``make scan-sim-group`` (background)
+     - SCAN PASS
+     - 10
+   * - ``make antenna-gds-group-eco`` (background)
+     - PASS, 0 violations
+     - 36
+   * - partition ECO whole run (background)
+     - SIGNOFF PASS, 30 checks
+     - 62
+   * - ``make top-place``, ``make top-cts``, ``make top-grt``
+     - pass
+     - 19, 9 and 15
+
+The partition base's whole run was in DRC with the kit's extra rules, and
+``make top-final`` in detailed routing; the top's later steps had not
+started. The run record "Antenna diodes at hardened blocks"
+(runs/antenna_diodes.rst) gives the figures.

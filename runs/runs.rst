@@ -452,3 +452,25 @@ count of violations left; the kit's DRC deck is in the sign-off run.
      - 0
      - 955,503 um2 of cells
      - Tenth top
+   * - group base 11
+     - voltri_group
+     - c21f62e
+     - GDS with the antenna diodes (flow at 15db2e7), ``make group-final`` 136 min from global routing, router 0 violations, no antenna left; GDS antenna check 0 violations; utilization 51.8%; whole run misses setup, hold at fast and typical and one SRAM input slew
+     - -0.187 (sign-off)
+     - -0.69
+     - -0.048 (sign-off, fast, 14 endpoints)
+     - 
+     - 0
+     - 1,413,583 um2 of cells
+     - Antenna diodes at hardened blocks
+   * - group eco 11
+     - voltri_group
+     - c21f62e
+     - GDS; ECO 94 min: 38 diodes, 413 hold cells, 27 weak drivers buffered; whole run (``-j 3 --record``) SIGNOFF PASS, 30 checks; GDS antenna check 0 violations; utilization 52.0%
+     - +0.124 (sign-off)
+     - 0
+     - +0.015 (sign-off)
+     - 
+     - 0
+     - 1,421,007 um2 of cells
+     - Antenna diodes at hardened blocks

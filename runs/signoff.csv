@@ -13,18 +13,18 @@ voltri_group,synth_cells,110019
 voltri_group,timed_endpoints,52220
 voltri_group,wire_length_um,4.38235e+06
 voltri_group_eco,bench_cycles,10829
-voltri_group_eco,cell_area_um2,1.41942e+06
+voltri_group_eco,cell_area_um2,1.42101e+06
 voltri_group_eco,core_area_um2,3.89298e+06
 voltri_group_eco,die_area_um2,3.94088e+06
 voltri_group_eco,excepted_endpoints,0
 voltri_group_eco,exceptions,2
-voltri_group_eco,hold_slack_ns,0.041592
+voltri_group_eco,hold_slack_ns,0.015172
 voltri_group_eco,period_ns,8
-voltri_group_eco,power_mw,59.6758
-voltri_group_eco,setup_slack_ns,0.207034
+voltri_group_eco,power_mw,59.734
+voltri_group_eco,setup_slack_ns,0.123619
 voltri_group_eco,synth_cells,110019
 voltri_group_eco,timed_endpoints,52220
-voltri_group_eco,wire_length_um,4.38757e+06
+voltri_group_eco,wire_length_um,4.39703e+06
 voltri_lag,bench_cycles,9919
 voltri_lag,bench_failover_return_cycles,2230
 voltri_lag,bench_ingress_accept_pct,100

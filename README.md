@@ -33,10 +33,32 @@ metal and gates inside the SRAMs and partitions. The sign-off command and
 the kit's own deck pass those nets. The flow now puts antenna diodes at
 the pins of the hardened blocks, and `make antenna-gds` makes that reading
 on the GDS of every configuration (run record "Antenna diodes at hardened
-blocks", runs/antenna_diodes.rst). The sign-off figures below are the
-tenth build's, from before the diodes.
+blocks", runs/antenna_diodes.rst). The eleventh build is the tenth's RTL
+on that flow; its figures so far are in "Eleventh build" below. Until it
+passes at both levels, the design is not signed off.
 
 ## Targets and results
+
+### Eleventh build
+
+The tenth build's RTL on the flow with the antenna diodes (commit
+15db2e7), in one `make signoff SIGNOFF_RECORD=1` run (run record
+"Antenna diodes at hardened blocks", runs/antenna_diodes.rst). The
+partition is built, signed off and checked; the top was at its detailed
+routing when these figures were written, and none of its checks has run.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| antennas in the GDS, with the macros' metal and gates, a driver or diode counted from the metal that joins it | 200 (a gate at most 220 stands) | partition base and ECO: 0 violations (34 and 36 minutes); top: not run yet | `make antenna-gds-group`, `make antenna-gds-group-eco` (runs/antenna/) |
+| partition ECO, every sign-off check | pass | SIGNOFF PASS, 30 checks, frozen, electrical, DRC (kit's main rules), LVS, antenna, gate-level benches and goals among them | partition ECO whole run (runs/signoff/voltri_group_eco_15db2e7.txt) |
+| partition ECO setup and hold, func and shift, slow and fast | 0 ns | setup +0.124 ns, hold +0.015 ns (tenth: +0.207 and +0.042) | same run |
+| partition base | misses in signoff/pending only | setup -0.187 ns on 9 endpoints, hold -0.048 ns at fast on 14 and -0.013 ns at typical on 1, slew 0.613 ns against 0.595 at one SRAM input; the typical hold miss had no row when the run began, and the rows now name these misses. The run's DRC with the kit's extra rules had not ended at the time of writing | partition base whole run |
+| partition utilization, final database | 52% | 51.8% base, 52.0% ECO (0.02 points below) | `make check-utilization` |
+| scan shift, partition ECO | pass | SCAN PASS, 4 chains, 5,666 cycles | `make scan-sim-group` in the same run |
+| top, both configurations | as in the tenth build | not run yet | |
+
+
+### Tenth build, before the diodes
 
 Figures name the run that made them. The tenth build is the RTL at commit
 c21f62e on the flow at the commits named; its steps ran as `make signoff
@@ -99,6 +121,11 @@ Changes of the tenth build beyond the lane buffers:
   single numbers, read 0.69 ns more slack at the slow scan inputs than
   the flat design (run record "Tenth top", "Flat timing repair").
 
+The eleventh build adds antenna diodes at the pins of the hardened
+blocks, at both levels (flow/common/antenna_diodes.tcl; run record
+"Antenna diodes at hardened blocks"). They took 0.06 points of the
+partition's utilization margin, and the partition ECO ends at 52.0%.
+
 The base configurations of both levels miss setup and hold on the
 sign-off extraction, and their ECOs repair them; those rows stand in
 signoff/pending. The partition flow still uses the kit's wire values,
@@ -119,22 +146,32 @@ with its recorded figures (the record check) among them. As for every
 release of over 10,000 cells, both ran DRC with the kit's main rules; the
 partition base's whole run passed the extra rules as well
 (runs/signoff/voltri_group.txt). Later commits change documents, run
-records and the outline goals of the limits. Flat timing, the scan shift
+records and the outline goals of the limits, and from commit 71b80ca
+the flow. Flat timing, the scan shift
 simulations at both levels, the four-state check and `make checks` pass
 on the same databases.
 
-The design is signed off by one `make signoff` run from a clean checkout
-of commit 1631d41, ECOs included: SIGNOFF PASS on the partition's ECO (31
-checks) and the top's ECO (32 checks), with flat timing, the scan shift
-simulations, the four-state check and `make checks` passing in the same
-run (runs/make_signoff.rst, "Clean checkout at 1631d41";
+One `make signoff` run from a clean checkout of commit 1631d41, ECOs
+included, gave SIGNOFF PASS on the partition's ECO (31 checks) and the
+top's ECO (32 checks), with flat timing, the scan shift simulations, the
+four-state check and `make checks` passing in the same run
+(runs/make_signoff.rst, "Clean checkout at 1631d41";
 runs/signoff/make_signoff_summary_1631d41.txt). That commit differs from
 be84be7 in documents, run records and the outline goals of the limits,
-and the run rebuilt the release's four databases byte for byte.
-`make handoff` builds the hand-off views from these databases.
+and the run rebuilt the release's four databases byte for byte. Their
+GDS, release 1.0's, breaks the kit's antenna rule on 5 partition nets and
+7 top nets by the stricter reading that `make antenna-gds` makes, which
+the sign-off command does not see, so release 1.0 is not fit for tape-out
+as it stands. The eleventh build, with the diodes, is to replace it once
+it passes at both levels. `make handoff` builds the hand-off views from
+the databases in the build folder.
 
 ## Next steps
 
+- Finish the eleventh build's top (`make signoff` from where its stamps
+  stand: top-final, its ECO, the whole runs, `make antenna-gds` on both
+  top GDS, flat timing, the top's scan shift and `make checks`), then run
+  `signoff run --release` on both ECO configurations.
 - Shorten the partition's tree under the entry clock gates, to win back
   margin on the flat skew and insertion.
 - Fit the partition flow's wire values to its extraction, as the top's
@@ -150,15 +187,27 @@ sign-off tool; only SIGNOFF PASS is signed off. The test command is
     make ci
 
 It runs, side by side, the reference model's check, the four-state check,
-`signoff run --only lock,design,bench,mutants,coverage` on both levels, the
+the GDS antenna check on five small layouts with known verdicts (`make
+antenna-gds-cases`), `signoff run --only
+lock,design,bench,mutants,coverage` on both levels, the
 partition's flow through global placement with its placement and floorplan
 checks, and `signoff run --early` on the placed partition and on the top's
 synthesized netlist (about 15 minutes). It needs OpenROAD-flow-scripts
-(`FLOW_HOME`), the IHP SG13G2 kit (`PDK_ROOT`), Yosys, OpenROAD, Verilator
-and Icarus Verilog.
+(`FLOW_HOME`), the IHP SG13G2 kit (`PDK_ROOT`), Yosys, OpenROAD,
+Verilator, Icarus Verilog and KLayout.
+
+The sign-off command's antenna check is `check_antennas`, which sees of a
+macro only what its LEF states, and the kit's own antenna deck counts a
+diode or driver that only a higher metal joins. `make antenna-gds`
+(scripts/antenna_gds.sh) stands in for both: it runs a copy of the kit's
+deck, made at run time, in which a diode or driver counts only from the
+metal that joins it, on the GDS with the metal and gates inside the
+macros. It fails on any gate over the limit of 200, except one at most 220
+on the metal rules, which the copy reads as much as a tenth high.
 
 `make signoff` builds both levels from their sources to GDS, runs the
-sign-off command on each, then flat timing (`make flat-timing`), the scan
+sign-off command and the GDS antenna check (`make antenna-gds`, about 35
+minutes for the partition) on each, then flat timing (`make flat-timing`), the scan
 shift simulation (`make scan-sim`), the project's own checks (`make
 checks`: utilization, channel widths, hold-buffer area, grid current
 density), the four-state check, the H-tree report (`make htree-report`,
