@@ -5,7 +5,7 @@ GROUP_WORK ?= $(VOLTRI_ROOT)/build/flow-group
 
 # Runs repeat exactly only at a fixed thread count, so it is not taken from
 # the command line.
-GROUP_THREADS := 4
+GROUP_THREADS := 12
 
 # ORFS runs in the work folder. TMPDIR stays short because Yosys's ABC can
 # hang on a long one when TERM is unset, as it is in CI.
