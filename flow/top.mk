@@ -145,7 +145,7 @@ TOP_ECO = $(TOP_WORK)/results/ihp-sg13g2/voltri_lag/eco
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/voltri_lag/eco
 TOP_BASE_PARASITICS ?= $(TOP_ROOT)/build/signoff/voltri_lag/parasitics
 TOP_ECO_STEP = $(TOP_ECO)/top-eco.stamp $(TOP_RESULTS)/final.stamp \
-	$(addprefix $(TOP_ROOT)/flow/voltri_lag/,eco_clock.tcl eco_gates.tcl eco_hold.tcl eco_drc.tcl eco_balance.tcl eco_drivers.tcl eco_flat.tcl) \
+	$(addprefix $(TOP_ROOT)/flow/voltri_lag/,eco_clock.tcl eco_gates.tcl eco_hold.tcl eco_drc.tcl eco_balance.tcl eco_drivers.tcl eco_flat.tcl eco_wires.tcl) \
 	$(wildcard $(TOP_BASE_PARASITICS)/*.spef)
 
 .PHONY: top-eco top-eco-run
@@ -184,12 +184,17 @@ top-eco-run: flow-home $(TOP_SRAM_GDS)
 	$(MAKE) --no-print-directory -C $(TOP_ROOT) top-eco-flat
 
 # Late port roots and slow scan inputs, on the extraction of the finished
-# ECO (eco_flat.tcl), then the final report and GDS
+# ECO (eco_flat.tcl), then weak drivers of long wires on the extraction
+# after that (eco_wires.tcl), the final report and GDS
 .PHONY: top-eco-flat
 top-eco-flat: flow-home $(TOP_SRAM_GDS)
 	$(TOP_ORFS) FLOW_VARIANT=eco CORNERS=slow run RUN_SCRIPT=$(TOP_ROOT)/flow/voltri_lag/eco_flat.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_flat ECO_FLAT_INPUT=$(TOP_ECO)/6_final.odb \
 		ECO_FLAT_SPEF=$(TOP_ECO)/6_final.spef ECO_FLAT_OUTPUT=$(TOP_ECO)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=eco CORNERS=slow run RUN_SCRIPT=$(TOP_ROOT)/flow/voltri_lag/eco_wires.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_wires ECO_WIRES_INPUT=$(TOP_ECO)/6_final.odb \
+		ECO_WIRES_SPEF=$(TOP_ECO)/6_final.spef ECO_WIRES_OUTPUT=$(TOP_ECO)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Wire values of the top (flow/voltri_lag/setRC.tcl), fitted to the base's
