@@ -152,15 +152,49 @@ rows that name this build's misses.
 Top: ``make top-place`` (19 minutes), ``make top-cts`` (9) and ``make
 top-grt`` (15) passed. The tree stage's hold sessions placed 1,520 diodes
 at the partitions and the table; no table pin met the tie-cell
-exception, so every input of the table got a diode. ``make top-final`` was in detailed routing
-when this was written, and no check of the top has run on this build:
-its whole runs, its ECO, its GDS antenna check, flat timing, the top's
-scan shift and ``make checks`` are still to come.
+exception, so every input of the table got a diode.
+
+Rebuild from an empty folder
+----------------------------
+
+``make signoff SIGNOFF_RECORD=1`` ran again at commit 32087be, with the
+partition on 12 threads, in a build folder that began empty. The
+partition gave the same diode counts, hold cells, buffered drivers and
+whole-run figures as above (ECO SIGNOFF PASS, setup +0.124 ns, hold
++0.015 ns), and both partition GDS checks passed with 0 violations.
+``make group-final`` took 49 minutes from synthesis and ``make group-eco``
+23.
+
+The top: ``make top-final`` 33 minutes, router 0 violations, the flow's
+antenna repair added 530 diodes at global routing and 49 after detailed
+routing. ``make antenna-gds-top`` passed, with 8 gates standing at 200.1
+to 202.4 and none over 220 (runs/antenna/voltri_lag.txt). The base's whole
+run was SIGNOFF OPEN on slack alone, 29 checks passing: setup -0.524 ns
+on 25 endpoints in member 1's egress and hold -0.111 ns on scan paths.
+
+``make top-eco`` (49 minutes) left setup at -0.388 ns on 20 endpoints.
+Member 1's FIFO read select had an ``sg13g2_nor2_2`` driving 256 fF
+(1.19 ns) and an ``sg13g2_a22oi_1`` driving 82 fF (0.85 ns), and the
+resizer could not buffer those nets on the extraction (RSZ-0075). Flat
+timing agreed (-0.388 ns on 21 endpoints in func at slow; every other
+session passed, insertion 5.057 ns, flat skew 0.792 ns). The ECO's first
+whole run was stopped by the kernel's out-of-memory killer after 14
+checks, beside the partition base's run and two antenna checks.
+
+A new last step of the top ECO, ``eco_wires.tcl``, puts an
+``sg13g2_buf_8`` beside each such driver. It buffered the two, and the
+ECO's whole run then gave SIGNOFF FAIL on slack alone, 30 checks passing:
+setup -0.157 ns on 4 endpoints in member 3's egress, hold +0.035 ns
+(runs/signoff/voltri_lag_eco_32087be.txt). ``make antenna-gds-top-eco``
+passed on that GDS with the same 8 standing gates
+(runs/antenna/voltri_lag_eco.txt).
 
 Open
 ----
 
-- The top of the eleventh build: everything from detailed routing on.
+- The top ECO misses setup by 0.157 ns on 4 endpoints (pending row).
+  Flat timing, the top's scan shift simulation and ``make checks`` were
+  not run on the ECO after ``eco_wires.tcl``.
 - The tied SRAM pins rest on their tie cells, by the reasoning above; the
   partition's GDS check found no violation at any of them.
 - The partition ECO is at 52.0% utilization, 0.02 points inside the

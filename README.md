@@ -34,28 +34,31 @@ the kit's own deck pass those nets. The flow now puts antenna diodes at
 the pins of the hardened blocks, and `make antenna-gds` makes that reading
 on the GDS of every configuration (run record "Antenna diodes at hardened
 blocks", runs/antenna_diodes.rst). The eleventh build is the tenth's RTL
-on that flow; its figures so far are in "Eleventh build" below. Until it
-passes at both levels, the design is not signed off.
+on that flow. Its GDS passes that check in all four configurations, and
+the partition's ECO is SIGNOFF PASS, but the top's ECO misses setup by
+0.157 ns on 4 egress endpoints, so the design is not signed off.
 
 ## Targets and results
 
 ### Eleventh build
 
-The tenth build's RTL on the flow with the antenna diodes (commit
-15db2e7), in one `make signoff SIGNOFF_RECORD=1` run (run record
-"Antenna diodes at hardened blocks", runs/antenna_diodes.rst). The
-partition is built, signed off and checked; the top was at its detailed
-routing when these figures were written, and none of its checks has run.
+The tenth build's RTL on the flow with the antenna diodes, rebuilt from an
+empty build folder by one `make signoff SIGNOFF_RECORD=1` run at commit
+32087be (partition on 12 threads), with the top ECO's `eco_wires.tcl`
+step run after it on the ECO's database as `make top-eco-flat` now runs
+it (run record "Antenna diodes at hardened blocks").
 
 | target | limit | measured | run |
 |---|---|---|---|
-| antennas in the GDS, with the macros' metal and gates, a driver or diode counted from the metal that joins it | 200 (a gate at most 220 stands) | partition base and ECO: 0 violations (34 and 36 minutes); top: not run yet | `make antenna-gds-group`, `make antenna-gds-group-eco` (runs/antenna/) |
+| antennas in the GDS, with the macros' metal and gates, a driver or diode counted from the metal that joins it | 200 (a gate at most 220 stands) | PASS in all four: partition base and ECO 0 violations; top base and ECO 8 gates standing at 200.1 to 202.4 | `make antenna-gds` (runs/antenna/) |
 | partition ECO, every sign-off check | pass | SIGNOFF PASS, 30 checks, frozen, electrical, DRC (kit's main rules), LVS, antenna, gate-level benches and goals among them | partition ECO whole run (runs/signoff/voltri_group_eco_15db2e7.txt) |
 | partition ECO setup and hold, func and shift, slow and fast | 0 ns | setup +0.124 ns, hold +0.015 ns (tenth: +0.207 and +0.042) | same run |
-| partition base | misses in signoff/pending only | setup -0.187 ns on 9 endpoints, hold -0.048 ns at fast on 14 and -0.013 ns at typical on 1, slew 0.613 ns against 0.595 at one SRAM input; the typical hold miss had no row when the run began, and the rows now name these misses. The run's DRC with the kit's extra rules had not ended at the time of writing | partition base whole run |
+| partition base | misses in signoff/pending only | setup -0.187 ns on 9 endpoints, hold -0.048 ns at fast on 14 and -0.013 ns at typical on 1, slew 0.613 ns against 0.595 at one SRAM input; slack and electrical OPEN on their rows in the rebuild, whose DRC with the kit's extra rules had not ended at the time of writing | partition base whole run |
 | partition utilization, final database | 52% | 51.8% base, 52.0% ECO (0.02 points below) | `make check-utilization` |
 | scan shift, partition ECO | pass | SCAN PASS, 4 chains, 5,666 cycles | `make scan-sim-group` in the same run |
-| top, both configurations | as in the tenth build | not run yet | |
+| top base | misses in signoff/pending only | SIGNOFF OPEN, 29 checks pass; setup -0.524 ns on 25 egress endpoints, hold -0.111 ns on up to 15 scan endpoints | top base whole run |
+| top ECO, every sign-off check | pass | SIGNOFF FAIL on slack alone, 30 checks pass (DRC with the kit's main rules, LVS, levels, frozen among them); setup -0.157 ns on 4 endpoints in member 3's egress, hold +0.035 ns; the row now stands in signoff/pending | top ECO whole run after `eco_wires.tcl` (runs/signoff/voltri_lag_eco_32087be.txt) |
+| flat timing | 0 ns, 5.1 ns, 0.8 ns, 120 ps | before `eco_wires.tcl`: setup -0.388 ns on 21 endpoints (func, slow), every other session passes; insertion 5.057 ns, flat skew 0.792 ns, tap spread 0.003 ns; not run after it | `make flat-timing` |
 
 
 ### Tenth build, before the diodes
@@ -168,10 +171,9 @@ the databases in the build folder.
 
 ## Next steps
 
-- Finish the eleventh build's top (`make signoff` from where its stamps
-  stand: top-final, its ECO, the whole runs, `make antenna-gds` on both
-  top GDS, flat timing, the top's scan shift and `make checks`), then run
-  `signoff run --release` on both ECO configurations.
+- Repair the top ECO's last setup miss in member 3's egress (-0.157 ns),
+  then run flat timing, the top's scan shift and `make checks` on the
+  eleventh build, and `signoff run --release` on both ECO configurations.
 - Shorten the partition's tree under the entry clock gates, to win back
   margin on the flat skew and insertion.
 - Fit the partition flow's wire values to its extraction, as the top's
