@@ -53,7 +53,7 @@ it (run record "Antenna diodes at hardened blocks").
 | antennas in the GDS, with the macros' metal and gates, a driver or diode counted from the metal that joins it | 200 (a gate at most 220 stands) | PASS in all four: partition base and ECO 0 violations; top base and ECO 8 gates standing at 200.1 to 202.4 | `make antenna-gds` (runs/antenna/) |
 | partition ECO, every sign-off check | pass | SIGNOFF PASS, 30 checks, frozen, electrical, DRC (kit's main rules), LVS, antenna, gate-level benches and goals among them | partition ECO whole run (runs/signoff/voltri_group_eco_15db2e7.txt) |
 | partition ECO setup and hold, func and shift, slow and fast | 0 ns | setup +0.124 ns, hold +0.015 ns (tenth: +0.207 and +0.042) | same run |
-| partition base | misses in signoff/pending only | setup -0.187 ns on 9 endpoints, hold -0.048 ns at fast on 14 and -0.013 ns at typical on 1, slew 0.613 ns against 0.595 at one SRAM input; slack and electrical OPEN on their rows in the rebuild, whose DRC with the kit's extra rules had not ended at the time of writing | partition base whole run |
+| partition base | misses in signoff/pending only | setup -0.187 ns on 9 endpoints, hold -0.048 ns at fast on 14 and -0.013 ns at typical on 1, slew 0.613 ns against 0.595 at one SRAM input; SIGNOFF OPEN in the rebuild, 27 checks pass, DRC with the kit's extra rules among them; open: slack and electrical, on their rows | partition base whole run |
 | partition utilization, final database | 52% | 51.8% base, 52.0% ECO (0.02 points below) | `make check-utilization` |
 | scan shift, partition ECO | pass | SCAN PASS, 4 chains, 5,666 cycles | `make scan-sim-group` in the same run |
 | top base | misses in signoff/pending only | SIGNOFF OPEN, 29 checks pass; setup -0.524 ns on 25 egress endpoints, hold -0.111 ns on up to 15 scan endpoints | top base whole run |
